@@ -1,0 +1,133 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work began,
+by reviewers who had no part in it. They worked concrete cases through it,
+recomputed its budgets and reported the faults that they could show. Findings
+R1 to R9 come from that review. Cases C1 to C4 were found later, while the
+interface and the constraints were written, and were treated in the same way.
+The plan and the interface specification carry every fix, and each case now has
+a testbench run or a flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A one-cycle ``iq_valid`` gap makes the next set a cycle late, so pair 0
+       starts on an odd cycle and asks a single-port coefficient copy for two
+       rows in one cycle, and one pixel gets the other's row.
+     - high
+     - Pair reads start only on an eight-cycle grid of a free-running phase,
+       and an assertion allows one request per copy per cycle.
+     - gaps (one- and three-cycle gaps before a segment's last beat),
+       backpressure (one-cycle ``pwr_ready`` drops)
+   * - R2
+     - With 11 to 13 pixels in flight a 16-entry FIFO leaves three entries, so
+       a ``pwr_ready`` gap of about 15 cycles skips a pair slot that is never
+       recovered and the block falls below 32 Mpixel/s.
+     - medium
+     - A 32-entry FIFO, which absorbs a gap of about 70 cycles. The tolerated
+       gap and the six-cycle hand-over budget are stated in the interface
+       specification and the plan.
+     - workload, backpressure (16 cycles a pixel a lane under the stated
+       ``pwr_ready`` pattern)
+   * - R3
+     - A reset of one side clears only its own end of the handshake, so a
+       coefficient write completes without being stored, or the core sees a
+       toggle that nobody sent and applies the reset payload in mid-segment.
+     - high
+     - Either reset clears both ends, the other domain's reset comes in through
+       a synchronizer, ``apb_pready`` is low during either reset, an
+       interrupted access ends with ``apb_pslverr``, and each minimum reset
+       length covers both synchronizers and fan-outs.
+     - handshake_reset (each reset alone at its minimum length in every cycle
+       of a transfer, both toggle parities), core_reset, apb_reset
+   * - R4
+     - After a core reset alone the core bins against the default thresholds
+       while APB reads back the programmed ones.
+     - high
+     - After either reset the APB side sends the settings again, and
+       ``iq_ready`` stays low until the core has taken them.
+     - core_reset (bins of the next segment checked against the programmed
+       thresholds)
+   * - R5
+     - Round-to-nearest on octant comparisons needs two new constant
+       comparisons, about 450 cells on the path beside the macros, over the 300
+       allowed.
+     - high
+     - The base keeps a 16-bit CORDIC angle whose low bits carry into the high
+       ones, and the change adds ``theta[11]`` modulo 16 with a select, about 25
+       cells. Spare flops sit on a ``pclk`` and a ``clk`` leaf with room for one
+       more sink.
+     - engineering-change trial on the first routed database (cells added and
+       moved)
+   * - R6
+     - Gated flops in the lanes, the estimator and the capture registers get no
+       edge during reset, so from a random start ``pwr_valid`` can be unknown.
+     - medium
+     - The synchronized reset opens every clock gate, and the minimum reset
+       length counts the gate's latch.
+     - random, both_resets, four-state reset simulation
+   * - R7
+     - The far flops of lane 3 and the ``pwr_`` registers are about 3.9 mm
+       from the west ``clk`` pin, and a stock tree reaches 2.7 to 3.5 ns
+       against the 3.0 ns cap.
+     - high
+     - A scripted trunk of large buffers every 600 to 800 um on Metal5 and
+       Metal4 to taps, about 0.25 ns/mm, with the tree builder below the taps
+       and one buffer after each clock gate.
+     - clock tree insertion report (every flop and macro pin at most 3.0 ns at
+       the slow corner)
+   * - R8
+     - With a 0.5 ns macro clock lead the 1.05 ns data hold time leaves about
+       -0.33 ns at the slow corner and -0.1 ns at the fast one on about 1,060
+       macro input pins.
+     - medium
+     - A lead of about 1.0 ns at the slow corner (0.5 ns fast), which clears
+       hold by about 0.1 ns and gives the read path about 1.2 ns.
+     - hold at both corners on the first routed layout, with the count of hold
+       buffers on macro inputs
+   * - R9
+     - A core of 2,920 by 2,240 um holds 4.0 mm2 at 61.2%, not 62%, and the
+       ensemble field was drawn narrower than the 784.48 um macro.
+     - medium
+     - The outline is sized from 62% at RTL freeze (about 6.45 mm2 of core),
+       and the ensemble field is one macro width plus its halo.
+     - floorplan script's utilization and fit figures at freeze
+   * - C1
+     - Port registers arrive near 2.3 ns while the neighbours' trees are built
+       to 3.0 ns, so ``iq_`` data arrives about 0.7 ns later than its budget
+       assumes and outputs change about 0.7 ns early for the neighbours' hold.
+     - high
+     - The port constraints add the difference between 3.0 ns and the mean
+       register arrival to the ``iq_`` input setup budget and to the output
+       hold requirement of ``pwr_`` and ``iq_ready``, at both corners.
+     - port constraints and the timing sign-off
+   * - C2
+     - Nothing kept the filter idle while coefficients were loaded, so a row
+       could change under a pixel that was reading it.
+     - high
+     - ``COEF_WRITE`` is accepted only with ``ENABLE`` = 0 and ``IDLE`` = 1,
+       otherwise it ends with ``apb_pslverr`` and changes nothing.
+     - config
+   * - C3
+     - A threshold write or an APB reset changed the binning in the middle of a
+       segment.
+     - medium
+     - Settings are staged and become active at the first pair read of a
+       segment, so a segment being read finishes with its old settings.
+     - config, apb_reset
+   * - C4
+     - A start beat that arrived early, as the mismatch that drops a partial
+       segment, could also cost the complete segment that it opens.
+     - medium
+     - A start beat with firing 0 always opens a new segment, also when it
+       drops the previous one.
+     - sideband
