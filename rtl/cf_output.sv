@@ -1,0 +1,117 @@
+module cf_output #(
+  parameter int LANES = 4
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic [LANES-1:0]    result_valid,
+  input  logic [LANES*32-1:0] result_word,
+  input  logic                pair_start,
+  output logic                credit_ok,
+  output logic                pwr_valid,
+  input  logic                pwr_ready,
+  output logic [31:0]         pwr_data,
+  output logic                empty
+);
+
+  localparam int DEPTH = 32;
+
+  logic        merge_valid;
+  logic [31:0] merge_word;
+  logic [31:0] merge_next;
+  logic [31:0] memory [DEPTH];
+  logic [4:0]  write_pointer;
+  logic [4:0]  read_pointer;
+  logic [5:0]  memory_count;
+  logic        pop;
+  logic        load_output;
+  logic        from_memory;
+  logic        bypass;
+  logic        push;
+  logic [5:0]  credits;
+
+  // in-order merge
+  // lanes finish in pixel order and never in the same cycle, so an OR suffices
+  always_comb begin
+    merge_next = '0;
+    for (int l = 0; l < LANES; l++) begin
+      merge_next = merge_next | (result_word[32*l +: 32] & {32{result_valid[l]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_valid <= 1'b0;
+      merge_word <= '0;
+    end else begin
+      merge_valid <= |result_valid;
+      if (|result_valid) begin
+        merge_word <= merge_next;
+      end
+    end
+  end
+
+  // fifo
+  assign pop = pwr_valid & pwr_ready;
+  assign load_output = ~pwr_valid | pwr_ready;
+  assign from_memory = load_output & (memory_count != 6'd0);
+  assign bypass = load_output & (memory_count == 6'd0) & merge_valid;
+  assign push = merge_valid & ~bypass;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        memory[i] <= '0;
+      end
+      write_pointer <= '0;
+      read_pointer <= '0;
+      memory_count <= '0;
+    end else begin
+      if (push) begin
+        memory[write_pointer] <= merge_word;
+        write_pointer <= write_pointer + 5'd1;
+      end
+      if (from_memory) begin
+        read_pointer <= read_pointer + 5'd1;
+      end
+      memory_count <= memory_count + {5'd0, push} - {5'd0, from_memory};
+    end
+  end
+
+  // port register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pwr_valid <= 1'b0;
+      pwr_data <= '0;
+    end else if (load_output) begin
+      pwr_valid <= from_memory | bypass;
+      if (from_memory) begin
+        pwr_data <= memory[read_pointer];
+      end else if (bypass) begin
+        pwr_data <= merge_word;
+      end
+    end
+  end
+
+  // credits
+  // every pair read takes two entries at once, which come back as the port
+  // hands the words over
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits <= 6'd32;
+    end else begin
+      credits <= credits + {5'd0, pop} - {4'd0, pair_start, 1'b0};
+    end
+  end
+
+  assign credit_ok = credits >= 6'd2;
+  assign empty = credits == 6'd32;
+
+  one_result : assert property (@(posedge clk) disable iff (rst !== 1'b0) (result_valid & (result_valid - 1'b1)) == '0);
+
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && memory_count == 6'(DEPTH)));
+
+  credit_kept : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pair_start && credits < 6'd2));
+
+  credit_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= 6'd32);
+
+endmodule
