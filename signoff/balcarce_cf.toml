@@ -1,0 +1,25 @@
+include = "signoff/balcarce_cf.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/main/synth.v"
+def = "build/flow/main/results/ihp-sg13g2/balcarce_cf/base/final.def"
+gds = "build/flow/main/results/ihp-sg13g2/balcarce_cf/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
