@@ -300,9 +300,11 @@ Latency and throughput
 ======================
 
 With the reader idle, the output FIFO empty and ``pwr_ready`` high, the word of
-pixel 0 of a segment appears (``pwr_valid`` rises) between 47 and 54 cycles
-after the edge at which the segment's last beat was taken. The spread of eight
-cycles comes from the read grid. After that, while the reader is not held,
+pixel 0 of a segment is first sampled with ``pwr_valid`` high at the clock edge
+48 to 55 edges after the edge that takes the segment's last beat. The spread of
+eight cycles comes from the read grid. Inside the block, ``pwr_valid`` for pixel
+``2j`` is set by the edge 44 edges after the even read of its pair, and for pixel
+``2j+1`` by the edge 49 edges after it. After that, while the reader is not held,
 pixel ``2j+1`` follows pixel ``2j`` by 5 cycles and pair ``j+1`` follows pair
 ``j`` by 8 cycles, so pixel ``p`` appears :math:`8 \lfloor p/2 \rfloor + 5
 (p \bmod 2)` cycles after pixel 0. Latency does not depend on the data or the

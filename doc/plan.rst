@@ -403,30 +403,28 @@ while the output FIFO is empty and ``pwr_ready`` is high.
      - 3 to 4
      - set select and distribution to the spine
    * - 5
-     - 5
-     - pair enters the estimator (``pair_valid``), lanes load their pixels
+     - 9
+     - pair enters the estimator (``pair_valid``), the lane loads its pixel
    * - 5 to 16
      - 9 to 20
      - products two lags a cycle, sums, normalization, CORDIC, bins
    * - 17
      - 21
-     - bins and matrix index (``bin_valid``)
-   * - 18
-     - 22
-     - row request to the coefficient copy
-   * - 19 to 33
-     - 24 to 38
-     - rows 0 to 7 latched at the coefficient macros, one every two cycles
-   * - 20 to 40
-     - 25 to 45
-     - rows captured and distributed, applied in two halves, row outputs
-       scaled, squared and summed
-   * - 41 to 42
-     - 46 to 47
-     - shift, saturation and output word
+     - bins and matrix index (``bin_valid``), row request to the coefficient copy
+   * - 20 to 34
+     - 25 to 39
+     - rows 0 to 7 captured at the coefficient macros and delivered to the
+       lane, one every two cycles
+   * - 21 to 41
+     - 26 to 46
+     - rows applied in two halves, row outputs scaled, squared and summed,
+       then shifted and saturated
+   * - 42
+     - 47
+     - output word (``result_valid``)
    * - 43
      - 48
-     - in-order merge and FIFO write
+     - in-order merge
    * - 44
      - 49
      - ``pwr_valid``

@@ -1,0 +1,43 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/balcarce_cf.toml
+
+RUN ?= build/flow/main
+RTL_FILES := build/rtl_files.txt
+include tools/tools.mk
+
+.DEFAULT_GOAL := ci
+.PHONY: ci cases model-test bench early place check-floorplan signoff FORCE
+
+# rtl file list, from the design description
+$(RTL_FILES): design.json
+	mkdir -p build
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+
+# generated test inputs (committed)
+cases:
+	$(PYTHON) model/gen_coef.py
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+# testbench, mutants and coverage on the rtl
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+# layout through placement
+place: flow-place
+
+early: flow-place
+	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/placed.def --out build/signoff/early
+
+check-floorplan: flow-place
+	$(MAKE) flow-check
+
+ci: model-test bench place early check-floorplan
+
+# complete sign-off, outside ci
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
