@@ -4,16 +4,10 @@ SIGNOFF ?= signoff
 CONFIG := signoff/balcarce_cf.toml
 
 RUN ?= build/flow/main
-RTL_FILES := build/rtl_files.txt
 include tools/tools.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: ci cases model-test bench early place check-floorplan signoff FORCE
-
-# rtl file list, from the design description
-$(RTL_FILES): design.json
-	mkdir -p build
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
 
 # generated test inputs (committed)
 cases:

@@ -1,0 +1,48 @@
+export DESIGN_NAME = balcarce_cf
+export DESIGN_NICKNAME = balcarce_cf
+export PLATFORM = ihp-sg13g2
+
+# design
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(DESIGN_DIR)/../constraints/flow.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+export CORNERS = slow fast
+export NUM_CORES ?= 8
+
+# floorplan
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 0.769
+export CORE_MARGIN = 20
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
+export MAKE_TRACKS = $(DESIGN_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(DESIGN_DIR)/layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(DESIGN_DIR)/rows.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/placed.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# repair
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
