@@ -556,7 +556,14 @@ The clocks are asynchronous to each other. Setup is analysed at the slow corner
 (1.08 V, 125 C) with 250 ps of uncertainty and hold at both corners with 50 ps,
 with 5% derates on cells and wires.
 
-Every flop resets synchronously. ``rst_n`` and ``presetn`` each pass through a
+Every control flop resets synchronously: states, counters, valid flags,
+credits, settings and port registers. Datapath registers that are always
+written before they are read (operands, products, partial sums, the row and
+capture registers and the held samples) have no reset. The capture registers
+must not have one, because read data reaches them from the macro pins with no
+logic between, and leaving the rest without a reset saves a gate in front of
+about 8,500 flops. The testbench's runs from a random start state show that no
+output depends on their start value. ``rst_n`` and ``presetn`` each pass through a
 two-stage synchronizer in their own domain and then a registered fan-out, which
 may be replicated. The synchronized reset also opens every clock gate (gate
 enable is the enable OR the reset), because a gated flop that receives no edge
