@@ -13,13 +13,14 @@ include tools/tools.mk
 cases:
 	$(PYTHON) model/gen_coef.py
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_edge_cases.py
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
 # testbench, mutants and coverage on the rtl
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # layout through placement
 place: flow-place
