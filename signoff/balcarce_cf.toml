@@ -62,3 +62,44 @@ load_ff = 20
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
+
+# byte address bits below the word
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the two byte-address bits are ignored as the interface specification states"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_n"]
+reason = "outside pin, synchronized in clk before its fan-out register"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.first_n"]
+reason = "outside pin, synchronized in pclk before its fan-out register"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.rst", "u_core_reset.rst"]
+reason = "each domain's synchronized reset also resets the other end of the handshake, through a two-stage synchronizer in that domain"
+
+# handshake toggles and status bits
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge", "u_apb.count_request", "u_apb.count_acknowledge", "u_apb.configured", "u_corner_turn.idle"]
+reason = "request and acknowledge toggles of the two handshakes, and the CONFIGURED and IDLE status bits, each through two stages"
+
+# held payloads
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.payload_thresh1", "u_apb.payload_thresh2", "u_apb.payload_thresh3", "u_apb.payload_out_shift", "u_apb.payload_enable", "u_apb.payload_coef", "u_apb.payload_address", "u_apb.coef_data"]
+reason = "settings and coefficient payload held in pclk registers until the acknowledge returns; the core takes it on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.count_accepted", "u_apb.count_dropped", "u_apb.count_drop_event"]
+reason = "counter payload held in clk registers until the acknowledge returns; the APB side takes it on the synchronized count request toggle"
