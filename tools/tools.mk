@@ -12,9 +12,11 @@ RESULTS = $(RUN_DIR)/results/ihp-sg13g2/balcarce_cf/base
 RTL_FILES ?= $(RUN_DIR)/rtl_files.txt
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(RUN_DIR) \
 	OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(RUN_DIR)/synth.v NUM_CORES=$(THREADS) \
+	TOOL_SETTINGS_TCL=$(PROJECT)/tools/pnr_settings.tcl \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-synth flow-floorplan flow-place flow-picture flow-timing flow-check flow-early
+.PHONY: flow-synth flow-floorplan flow-place flow-picture flow-timing flow-check flow-early \
+	flow-cts flow-grt flow-route flow-route-timing flow-route-picture flow-clock
 
 # synthesis
 $(RUN_DIR)/rtl_files.txt: $(PROJECT)/design.json
@@ -53,3 +55,38 @@ flow-check:
 
 flow-early:
 	cd $(PROJECT) && signoff run signoff/balcarce_cf.toml --early $(RESULTS)/placed.def
+
+# own checks: reset simulation, scan shift and equivalence
+include $(PROJECT)/tools/checks.mk
+
+# clock tree, global and detailed routing, fill, GDS
+# Global routing stops on overflow, so detailed routing starts only from a clean global route.
+flow-cts: $(RESULTS)/1_2_yosys.v
+	$(ORFS) cts
+
+flow-grt: flow-cts
+	$(ORFS) grt
+
+flow-route: flow-grt
+	$(ORFS) route
+	$(ORFS) finish
+	cd $(RUN_DIR) && RESULTS_DIR=$(RESULTS) $(LAYPNR) -exit $(PROJECT)/flow/final_def.tcl > $(RUN_DIR)/final_def.log 2>&1
+	$(MAKE) -f $(PROJECT)/tools/tools.mk RUN=$(RUN) flow-route-timing flow-route-picture flow-clock
+
+TIMING_SDC ?= $(PROJECT)/constraints/func.sdc
+flow-route-timing:
+	for corner in slow fast; do \
+		cd $(RUN_DIR) && RESULTS_DIR=$(RESULTS) TIMING_CORNER=$$corner TIMING_SDC=$(TIMING_SDC) $(LAYPNR) -threads $(THREADS) -exit \
+			$(PROJECT)/flow/route_timing.tcl > $(RUN_DIR)/routed_timing_$$corner.rpt 2>&1 || exit 1; \
+	done
+
+flow-route-picture:
+	cd $(RUN_DIR) && QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(RESULTS)/final.def PICTURE=$(RUN_DIR)/routed.png \
+		$(OPENROAD) -no_splash -gui -exit $(PROJECT)/flow/route_picture.tcl > $(RUN_DIR)/route_picture.log 2>&1
+
+# insertion at the slow corner on the routed layout
+INSERTION_CAP_NS ?= 3.0
+flow-clock:
+	cd $(RUN_DIR) && RESULTS_DIR=$(RESULTS) INSERTION_CAP_NS=$(INSERTION_CAP_NS) \
+		$(OPENROAD) -no_splash -exit -threads $(THREADS) $(PROJECT)/scripts/clock_insertion.tcl \
+		> $(RUN_DIR)/clock_insertion.rpt 2>&1 || (tail -5 $(RUN_DIR)/clock_insertion.rpt; exit 1)

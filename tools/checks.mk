@@ -1,0 +1,77 @@
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+PDK_ROOT ?= /opt/pdk
+CHECK_THREADS ?= 4
+CHECKS ?= $(PROJECT)/build/checks/$(notdir $(RUN_DIR))
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT)/design.json"))["files"]))')
+
+# RTL_ROOT holds the rtl/ that the reset simulation reads
+RTL_ROOT ?= $(PROJECT)
+
+# the layout that the scan and equivalence checks read: the final one once it exists
+LAYOUT_DEF ?= $(firstword $(wildcard $(RESULTS)/final.def $(RESULTS)/6_final.def) $(RESULTS)/placed.def)
+CHECK_NETLIST ?= $(CHECKS)/layout.v
+LAYOUT_NETLIST = $(if $(filter $(CHECKS)/layout.v,$(CHECK_NETLIST)),layout-netlist)
+
+.PHONY: checks reset-x scan-flush equiv layout-netlist
+
+checks: reset-x scan-flush equiv
+
+# four-state reset simulation of the rtl
+reset-x:
+	mkdir -p $(CHECKS)/reset_x
+	printf '%s\n' $(PROJECT)/tb/cf_reset_x_tb.sv $(addprefix $(RTL_ROOT)/,$(DESIGN_FILES)) $(KIT_MODELS) > $(CHECKS)/reset_x/files.f
+	$(PROJECT)/tools/sim_check.sh "RESET X" $(CHECKS)/reset_x/sim.log 600 \
+		$(POPPY) sim -f $(CHECKS)/reset_x/files.f --top cf_reset_x_tb -nospecify --timescale 1ns/1ps --threads 1
+
+# netlist of the layout
+layout-netlist:
+	mkdir -p $(CHECKS)
+	LAYOUT_DEF=$(LAYOUT_DEF) NETLIST=$(CHECKS)/layout.v $(OPENROAD) -no_splash -exit \
+		$(PROJECT)/scripts/def_to_verilog.tcl > $(CHECKS)/layout.log 2>&1 || { echo "layout netlist: openroad failed, see $(CHECKS)/layout.log"; exit 1; }
+	@echo "layout netlist: $(CHECKS)/layout.v from $(LAYOUT_DEF)"
+
+# scan shift through every chain of the stitched netlist
+scan-flush: $(LAYOUT_NETLIST)
+	mkdir -p $(CHECKS)/scan_flush
+	python3 $(PROJECT)/scripts/scan_chains.py $(CHECK_NETLIST) --out $(CHECKS)/scan_flush/chains.txt \
+		> $(CHECKS)/scan_flush/trace.log 2>&1; status=$$?; grep '^error' $(CHECKS)/scan_flush/trace.log | head -n 8; \
+		tail -n 1 $(CHECKS)/scan_flush/trace.log; exit $$status
+	printf '%s\n' $(PROJECT)/tb/cf_scan_flush_tb.sv $(CHECK_NETLIST) $(KIT_MODELS) > $(CHECKS)/scan_flush/files.f
+	$(PROJECT)/tools/sim_check.sh "SCAN FLUSH" $(CHECKS)/scan_flush/sim.log 900 \
+		$(POPPY) sim -f $(CHECKS)/scan_flush/files.f --top cf_scan_flush_tb -nospecify --timescale 1ns/1ps \
+		--threads $(CHECK_THREADS) +chains=$(CHECKS)/scan_flush/chains.txt
+
+# synthesis again, with the stages that guide the equivalence check
+$(CHECKS)/equiv/synth.v: $(addprefix $(PROJECT)/,$(DESIGN_FILES) design.json tools/synth.tcl tools/equiv_synth.tcl constraints/flow.sdc)
+	rm -rf $(CHECKS)/equiv/stages
+	mkdir -p $(CHECKS)/equiv
+	printf '%s\n' $(DESIGN_FILES) > $(CHECKS)/equiv/rtl_files.txt
+	cd $(PROJECT) && $(GATESYN) tools/equiv_synth.tcl $@.part $(CHECKS)/equiv/rtl_files.txt \
+		$(PROJECT)/constraints/flow.sdc $(CHECKS)/equiv/stages $(CHECK_THREADS) > $(CHECKS)/equiv/synth.log 2>&1
+	mv $@.part $@
+
+# equivalence of the layout's netlist with the rtl, scan held off and its outputs removed
+# The checker refuses links and inputs in its own folder, so it runs in the real path of
+# the run folder with every input copied one folder below.
+equiv: $(CHECKS)/equiv/synth.v $(LAYOUT_NETLIST)
+	rm -rf $(CHECKS)/equiv/run
+	mkdir -p $(CHECKS)/equiv/run/in
+	cd $(PROJECT) && $(GATESYN) ref --top balcarce_cf --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		--lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib --remove-port scan_out \
+		--findings $(CHECKS)/equiv/run/in/ref.findings -o $(CHECKS)/equiv/run/in/ref.v $(DESIGN_FILES) \
+		> $(CHECKS)/equiv/ref.log 2>&1 || { echo "EQUIV FAIL: the reference was not written, see $(CHECKS)/equiv/ref.log"; exit 1; }
+	python3 $(PROJECT)/scripts/drop_output.py $(CHECK_NETLIST) scan_out $(CHECKS)/equiv/run/in/net.v
+	cp -r $(CHECKS)/equiv/stages $(CHECKS)/equiv/run/in/stages
+	cp $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+		$(CHECKS)/equiv/run/in/
+	sed 's/^threads: .*/threads: $(CHECK_THREADS)/' $(PROJECT)/tools/equiv.yaml > $(CHECKS)/equiv/run/job.yaml
+	cd $$(readlink -f $(CHECKS)/equiv/run) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		verdict=$$(grep -o 'Verdict: .*' $(CHECKS)/equiv/run/eqcheck.out | tail -n 1 | cut -c 1-300); \
+		if [ $$status -eq 0 ]; then echo "EQUIV PASS: $$verdict"; \
+		else echo "EQUIV FAIL (exit $$status): $${verdict:-no verdict, see $(CHECKS)/equiv/run/eqcheck.out}"; exit 1; fi
