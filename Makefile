@@ -7,7 +7,7 @@ RUN ?= build/flow/main
 include tools/tools.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: ci cases model-test bench early place check-floorplan signoff FORCE
+.PHONY: ci cases model-test bench early place route check-floorplan signoff
 
 # generated test inputs (committed)
 cases:
@@ -25,13 +25,16 @@ bench:
 # layout through placement
 place: flow-place
 
+# clock tree, routing, fill and GDS
+route: flow-route
+
 early: flow-place
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/placed.def --out build/signoff/early
 
 check-floorplan: flow-place
 	$(MAKE) flow-check
 
-ci: model-test bench place early check-floorplan
+ci: model-test bench place early check-floorplan route checks
 
 # complete sign-off, outside ci
 signoff:

@@ -40,9 +40,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/placed.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/clock_built.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
 export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # repair
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,142 @@
+# branch balance
+# The tree builder balances each tap's and each gate's tree on its own, which leaves up to 2 ns
+# between branches. Each branch head is padded with small buffers until its registers' mean
+# arrival at the slow corner meets the latest branch, and each SRAM driver until it leads that
+# arrival by the macro lead.
+set macro_lead 1.0
+set ::clock_pad_cell [[ord::get_db] findMaster sg13g2_buf_2]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc late_arrival {iterm} {
+    set pin [get_pins [pin_name $iterm]]
+    if {[llength $pin] != 1} { utl::error FLW 950 "no pin [pin_name $iterm] in the timer" }
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {![regexp {\((?:clk|pclk) \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        utl::warn FLW 953 "no clock arrival at [pin_name $iterm]: $text"
+        return ""
+    }
+    return $late
+}
+
+proc clock_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![$master isBlock] && [regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            } else {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {iterms} {
+    set times {}
+    foreach iterm $iterms {
+        set time [late_arrival $iterm]
+        if {$time ne ""} { lappend times $time }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc pad {head input count} {
+    set block [ord::get_db_block]
+    set iterm [$head findITerm $input]
+    set net [$iterm getNet]
+    set location [$head getLocation]
+    $iterm disconnect
+    set base [string map {\\ "" . _ [ _ ] "" / _} [$head getName]]
+    for {set index 0} {$index < $count} {incr index} {
+        set name "clk_pad_${base}_[llength [$block getInsts]]"
+        set buffer [odb::dbInst_create $block $::clock_pad_cell $name]
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        set next [odb::dbNet_create $block "${name}_out"]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $next
+        set net $next
+    }
+    $iterm connect $net
+}
+
+# branch heads: taps and gates carry registers, SRAM drivers carry macros
+set heads {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match clk_tap_* $name]} {
+        dict set heads $inst [list A X 0.0]
+    } elseif {[string match clk_macro_* $name]} {
+        dict set heads $inst [list A X $macro_lead]
+    } elseif {[string match sg13g2_*lgcp_* $master]} {
+        dict set heads $inst [list CLK GCLK 0.0]
+    }
+}
+set loads {}
+dict for {head pins} $heads {
+    dict set loads $head [clock_loads [[$head findITerm [lindex $pins 1]] getNet]]
+}
+
+# The target is the latest branch before padding. A pad buffer adds about 0.12 ns.
+set step 0.12
+for {set round 1} {$round <= 6} {incr round} {
+    estimate_parasitics -placement
+    set arrival {}
+    dict for {head pins} $heads {
+        dict set arrival $head [expr {[mean_arrival [dict get $loads $head]] + [lindex $pins 2]}]
+    }
+    if {$round == 1} { set target [tcl::mathfunc::max {*}[dict values $arrival]] }
+    set added 0
+    dict for {head pins} $heads {
+        set count [expr {int(floor(($target - [dict get $arrival $head]) / $step + 0.4))}]
+        if {$count > 0 && $round < 6} {
+            pad $head [lindex $pins 0] $count
+            incr added $count
+        }
+    }
+    utl::info FLW 951 [format "clock balance round %d: target %.3f ns, %d pad buffers added" $round $target $added]
+    if {$added == 0} break
+    detailed_placement
+}
+dict for {head pins} $heads {
+    utl::info FLW 952 [format "clock branch %-60s %4d sinks, %.3f ns%s" [$head getName] [llength [dict get $loads $head]] \
+        [expr {[dict get $arrival $head] - [lindex $pins 2]}] [expr {[lindex $pins 2] > 0 ? " (macro)" : ""}]]
+}
+
+# constraints with the tree built
+# Read again, the SDC leaves out the SRAM lead of the ideal clocks, and the port delays follow
+# the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -scene slow
+report_clock_latency -scene fast
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# the trunk stays as laid
+foreach inst [get_cells {clk_trunk_* clk_tap_* clk_macro_* clk_gate_* clk_pad_*}] { set_dont_touch $inst }
+
+# setup and hold repair at both corners
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
