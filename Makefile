@@ -7,7 +7,7 @@ RUN ?= build/flow/main
 include tools/tools.mk
 
 .DEFAULT_GOAL := ci
-.PHONY: ci cases model-test bench early place route check-floorplan signoff
+.PHONY: ci cases model-test bench early place route check-floorplan layout-check signoff
 
 # generated test inputs (committed)
 cases:
@@ -34,7 +34,11 @@ early: flow-place
 check-floorplan: flow-place
 	$(MAKE) flow-check
 
-ci: model-test bench place early check-floorplan route checks
+# routed layout: router violations, opens, slack and electrical limits
+layout-check: route
+	$(SIGNOFF) run $(CONFIG) --only routing,slack,electrical --out build/signoff/layout
+
+ci: model-test bench place early check-floorplan route checks layout-check
 
 # complete sign-off, outside ci
 signoff:
