@@ -307,7 +307,7 @@ eight cycles comes from the read grid. Inside the block, ``pwr_valid`` for pixel
 ``2j+1`` by the edge 49 edges after it. After that, while the reader is not held,
 pixel ``2j+1`` follows pixel ``2j`` by 5 cycles and pair ``j+1`` follows pair
 ``j`` by 8 cycles, so pixel ``p`` appears :math:`8 \lfloor p/2 \rfloor + 5
-(p \bmod 2)` cycles after pixel 0. Latency does not depend on the data or the
+(p \mathbin{\mathrm{mod}} 2)` cycles after pixel 0. Latency does not depend on the data or the
 settings.
 
 With ``iq_valid`` and ``pwr_ready`` held high and four lanes, the block takes

@@ -689,6 +689,13 @@ the limits. The final outline is fixed at RTL freeze from the synthesized area
 at 62%. Cells can grow by about 10% (to about 2.1 mm2) before a 62% outline at
 this aspect reaches 7 mm2.
 
+At RTL freeze synthesis gives 1.637 mm2 of standard cells and 2.101 mm2 of
+SRAMs (3.738 mm2, 124,184 cells). At 62% and 1.30 to 1 the frozen outline is a
+core of 2,800.32 by 2,154.60 um inside a die of 2,840.64 by 2,199.96 um
+(6.249 mm2, 1.291 to 1). The ensemble field, one macro width of 784.48 um plus
+its halo, fits in the core's west end, and the outline script prints these
+figures at every run.
+
 Every macro lies with its long edge horizontal, because its supply pins are
 upright Metal4 bars that the horizontal Metal5 straps must cross. The macro
 halo is 10 um.

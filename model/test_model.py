@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cf_model
 import gen_cases
 import gen_coef
+import gen_edge_cases
 
 CASES = gen_coef.CASES
 
@@ -329,6 +330,7 @@ def test_sideband_case_file(base_table):
 def test_generators_are_deterministic(tmp_path):
     assert gen_coef.main(["--output-dir", str(tmp_path)]) == 0
     assert gen_cases.main(["--output-dir", str(tmp_path)]) == 0
+    assert gen_edge_cases.main(["--output-dir", str(tmp_path)]) == 0
     names = sorted(name for name in os.listdir(CASES) if name.endswith(".hex"))
     assert sorted(os.listdir(tmp_path)) == names
     match, mismatch, errors = filecmp.cmpfiles(CASES, str(tmp_path), names, shallow=False)

@@ -1,5 +1,5 @@
 r03: trial of the rounding change on the routed layout
-=====================================================
+======================================================
 
 Review case R5 asks whether round-to-nearest velocity bins and their enable bit
 fit in the 300 cells that the engineering change may add or move. The change was

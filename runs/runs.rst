@@ -26,9 +26,22 @@ area, macros included. A dash marks a stage that the run did not reach.
      - -
      - -
      - 3.738
+   * - r02
+     - 7af43ad
+     - GDS, sign-off (DRC unfinished)
+     - +0.197
+     - 0.000
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 3.738
 
 Records
 -------
 
 * ``r01_placed.rst``: the first full-size synthesis and placement, the choice of
   ``LANES``, and the floorplan check on a deliberately broken layout.
+* ``r02_routed.rst``: the scripted clock trunk, the first routed layout and
+  the first complete sign-off run.
+* ``r03_eco_trial.rst``: the rounding change tried on the routed database
+  (review finding R5).
