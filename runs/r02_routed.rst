@@ -101,10 +101,12 @@ when this record was written, so the verdict of this run is not known, and
 Weak points
 -----------
 
-The drop was computed with every TopMetal1 supply pin as a feed point, which
-is sign-off's default, so it is optimistic. The plan feeds the grid only where
-the chip's TopMetal2 straps cross the block's TopMetal1 straps, and those feed
-points are not yet set. Fast-corner hold has only 48 ps of margin. The SRAM
+The drop above was computed with every TopMetal1 supply pin as a feed point,
+which is sign-off's default and optimistic. The ``ir`` check was then run
+again alone on the same layout with the plan's feed points, 259 a net where
+chip TopMetal2 straps 300 um apart cross the block's TopMetal1 straps
+(``scripts/feed_points.py``): VDD dropped 0.067% (0.809 mV) and VSS 0.060%.
+The grid has Metal5 straps only over the SRAMs. Fast-corner hold has only 48 ps of margin. The SRAM
 lead at the fast corner is 0.41 ns. The trunk's layers are left to the router.
 Two ``pclk`` clock leaves drive nine sinks, so the plan's spare leaf one sink
 below the fanout limit does not exist yet, and the layout has no spare cells.

@@ -56,7 +56,7 @@ def trace(ports, instances, chains):
             scan_flops[name] = pins
 
     def targets(net):
-        # follow buffers and inverters to the scan inputs and ports that the net reaches
+        # follow buffers, hold delay cells and inverters to the scan inputs and ports that the net reaches
         found = []
         pending = [(net, 0)]
         seen = set()
@@ -70,7 +70,7 @@ def trace(ports, instances, chains):
             for cell, name, pin, pins in loads[current]:
                 if cell.startswith("sg13g2_sdf") and pin == "SCD":
                     found.append(("flop", name, inversions))
-                elif re.match(r"sg13g2_(buf|inv)_\d+$", cell) and pin == "A":
+                elif re.match(r"sg13g2_(buf_|inv_|dlygate4sd\d_)\d+$", cell) and pin == "A":
                     step = 1 if cell.startswith("sg13g2_inv") else 0
                     pending.append((pins.get("Y") or pins.get("X"), inversions + step))
         return found

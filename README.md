@@ -33,7 +33,7 @@ the run column says otherwise.
 | outline | about 1.3 to 1, within 7 mm2, 62% start | 2,840.64 x 2,199.96 um, 6.249 mm2, 1.291 to 1, 62.0% | r01 |
 | cells | about 105,000 (ceiling 210,000) | 124,184 synthesized | r01 |
 | routing layers | Metal1 to TopMetal1 | no signal above TopMetal1, 0 router violations | r02 |
-| static IR drop | at most 3% per rail | 0.063% VDD, 0.052% VSS (fed at every TopMetal1 pin) | r02 |
+| static IR drop | at most 3% per rail | 0.067% VDD, 0.060% VSS, fed at 259 crossings of the chip's TopMetal2 straps a net | r02 |
 | power | none stated | 99.98 mW, typical corner, workload | r02 |
 | testbench on RTL and netlists | all runs pass | 11 of 11; gate simulation 22 of 22 | r02 |
 | coverage | 90% lines and branches | 100% and 100% | r02 |
@@ -56,8 +56,8 @@ Open:
 - a sign-off verdict: the DRC deck has not finished on any layout, so the
   `drc`, `goals`, `faults` and `record` checks have no result and
   `runs/signoff.csv` does not exist yet;
-- IR drop with the plan's feed points (where the chip's TopMetal2 straps cross
-  the block's TopMetal1 straps), in place of every pin;
+- Metal5 straps over the standard cells: the grid has Metal5 only over the
+  SRAMs, and the Metal1 rails reach TopMetal1 through via stacks;
 - the engineering-change revision itself (`balcarce_cf_eco`): the patch in
   `eco/` has been tried but not routed, proved or signed off, and the base
   lacks the spare cells and the spare clock leaves that the plan provides for;
