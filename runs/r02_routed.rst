@@ -3,7 +3,8 @@ r02: first routed layout and complete sign-off run
 
 Run ``build/flow/route1``, built by ``make route`` from the scripts of commit
 7af43ad (synthesis to GDS in 6 minutes on eight threads, 2.0 GB at most). The
-same command in an empty folder gave a byte-identical final netlist. The
+same command in an empty folder, and CI's build of a clean clone of commit
+082eb9f, gave a byte-identical final netlist. The
 complete sign-off run on it took about an hour on six cores.
 
 Clock tree
