@@ -5,7 +5,7 @@ Run ``build/flow/route1``, built by ``make route`` from the scripts of commit
 7af43ad (synthesis to GDS in 6 minutes on eight threads, 2.0 GB at most). The
 same command in an empty folder, and CI's build of a clean clone of commit
 082eb9f, gave a byte-identical final netlist. The
-complete sign-off run on it took about an hour on six cores.
+complete sign-off run on it took 105 minutes on six cores.
 
 Clock tree
 ----------
@@ -53,9 +53,11 @@ them on SRAM inputs (review finding R8).
 Sign-off
 --------
 
-Every check that finished passed. The DRC deck (``drc``) was still running
-when this record was written, so the verdict of this run is not known, and
-``goals``, ``faults`` and ``record`` were not reported.
+The run ended with ``SIGNOFF FAIL``: 29 checks passed, four had nothing to
+judge (frozen, rebuilt, levels, faults), and one failed. The failure is
+``record``, because ``runs/signoff.csv`` had no row yet; the run was not made
+with ``--record``. It is listed in ``signoff/pending``, which turns the same
+result into ``SIGNOFF OPEN``. The run took 105 minutes, most of it in the DRC deck.
 
 ::
 
@@ -70,6 +72,12 @@ when this record was written, so the verdict of this run is not known, and
    PASS  gatesim      22 of 22 items passed
    PASS  mutants      2 of 2 items passed
    pass all: 90 % (at least 85), 27 of 30 caught
+   PASS  drc          3 of 3 items passed
+   pass deck: ran 862 KLayout rules
+   PASS  goals        4 of 4 items passed
+   ERROR record       0 of 1 items passed
+   error run: runs/signoff.csv has no row for balcarce_cf: run once with --record, and commit it
+   SIGNOFF FAIL balcarce_cf (not signed off): 29 passed; failed: record
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,7 @@ area, macros included. A dash marks a stage that the run did not reach.
      - 3.738
    * - r02
      - 7af43ad
-     - GDS, sign-off (DRC unfinished)
+     - GDS, sign-off (all passed but record)
      - +0.197
      - 0.000
      - +0.048 (fast)

@@ -11,9 +11,10 @@ lanes and fourteen 512x64 single-port SRAMs.
 
 ![routed layout, run r02](runs/images/r02_routed.png)
 
-The design is **not signed off**. The routed layout of run r02 passed every
-check of the sign-off command that finished, but its DRC deck had not finished
-when the figures below were recorded, so no verdict exists yet.
+The design is **not signed off**. The complete sign-off run on the routed
+layout of run r02 passed 29 checks, DRC and LVS included, and failed only
+`record`, because the run was not made with `--record` and
+`runs/signoff.csv` has no row yet. That item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -39,7 +40,7 @@ the run column says otherwise.
 | coverage | 90% lines and branches | 100% and 100% | r02 |
 | mutants | 85% all, 70% control | 90% all, 100% control | r02 |
 | equivalence, LVS, crossings | pass | pass | r02 |
-| DRC | kit deck, no waiver | not finished | r02 |
+| DRC | kit deck, no waiver | 862 rules, no marker | r02 |
 | engineering change | at most 300 cells added or moved | 44 added, 1 removed (trial) | r03 |
 
 ## What is closed and what is open
@@ -53,9 +54,8 @@ and the trial of the engineering change.
 
 Open:
 
-- a sign-off verdict: the DRC deck has not finished on any layout, so the
-  `drc`, `goals`, `faults` and `record` checks have no result and
-  `runs/signoff.csv` does not exist yet;
+- the sign-off `record` item: a complete run with `--record` to write
+  `runs/signoff.csv`, which then gives the verdict;
 - Metal5 straps over the standard cells: the grid has Metal5 only over the
   SRAMs, and the Metal1 rails reach TopMetal1 through via stacks;
 - the engineering-change revision itself (`balcarce_cf_eco`): the patch in
