@@ -2,13 +2,14 @@ Design file of the engineering-change copy: sources under build/eco/src and the 
 diff -ruN base/design.json repo/design.json
 --- base/design.json
 +++ repo/design.json
-@@ -1,20 +1,20 @@
+@@ -1,21 +1,21 @@
  {
    "top": "balcarce_cf",
    "files": [
 -    "rtl/cf_sync.sv",
 -    "rtl/cf_reset_sync.sv",
 -    "rtl/cf_clock_gate.sv",
+-    "rtl/cf_tie_cells.sv",
 -    "rtl/cf_sram_512x64.sv",
 -    "rtl/cf_iq_input.sv",
 -    "rtl/cf_ensemble_pair.sv",
@@ -23,6 +24,7 @@ diff -ruN base/design.json repo/design.json
 +    "build/eco/src/rtl/cf_sync.sv",
 +    "build/eco/src/rtl/cf_reset_sync.sv",
 +    "build/eco/src/rtl/cf_clock_gate.sv",
++    "build/eco/src/rtl/cf_tie_cells.sv",
 +    "build/eco/src/rtl/cf_sram_512x64.sv",
 +    "build/eco/src/rtl/cf_iq_input.sv",
 +    "build/eco/src/rtl/cf_ensemble_pair.sv",
@@ -37,7 +39,7 @@ diff -ruN base/design.json repo/design.json
    ],
    "inc": [],
    "clocks": [
-@@ -44,12 +44,12 @@
+@@ -45,12 +45,12 @@
    "bench": {
      "top": "cf_tb",
      "files": [
@@ -53,7 +55,7 @@ diff -ruN base/design.json repo/design.json
      ],
      "seconds": 40,
      "plusargs": [
-@@ -63,11 +63,12 @@
+@@ -64,11 +64,12 @@
        "+test=both_resets",
        "+test=handshake_reset",
        "+test=random +seed=1",

@@ -69,16 +69,16 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
    logic [15:0] thresh1;
    logic [15:0] thresh2;
    logic [15:0] thresh3;
-@@ -112,7 +114,7 @@
+@@ -120,7 +122,7 @@
      read_value = '0;
      case (word)
-       WORD_ID: read_value = {16'h4346, 8'h01, 8'(LANES)};
+       WORD_ID: read_value = {16'h4346, version, 8'(LANES)};
 -      WORD_CTRL: read_value = {19'd0, ctrl_out_shift, 7'd0, ctrl_enable};
 +      WORD_CTRL: read_value = {15'd0, ctrl_vel_round, 3'd0, ctrl_out_shift, 7'd0, ctrl_enable};
        WORD_STATUS: read_value = {27'd0, sideband_error, 2'd0, configured_seen, idle_seen};
        WORD_COUNT: read_value = count_value;
        WORD_THRESH1: read_value = {16'd0, thresh1};
-@@ -231,6 +233,7 @@
+@@ -239,6 +241,7 @@
    logic        payload_coef;
    logic        payload_enable;
    logic [4:0]  payload_out_shift;
@@ -86,7 +86,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
    logic [15:0] payload_thresh1;
    logic [15:0] payload_thresh2;
    logic [15:0] payload_thresh3;
-@@ -241,6 +244,7 @@
+@@ -249,6 +252,7 @@
        payload_coef <= 1'b0;
        payload_enable <= 1'b0;
        payload_out_shift <= 5'd16;
@@ -94,7 +94,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
        payload_thresh1 <= 16'h0400;
        payload_thresh2 <= 16'h1000;
        payload_thresh3 <= 16'h4000;
-@@ -249,6 +253,7 @@
+@@ -257,6 +261,7 @@
        payload_coef <= 1'b0;
        payload_enable <= ctrl_enable;
        payload_out_shift <= ctrl_out_shift;
@@ -102,7 +102,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
        payload_thresh1 <= thresh1;
        payload_thresh2 <= thresh2;
        payload_thresh3 <= thresh3;
-@@ -259,6 +264,7 @@
+@@ -267,6 +272,7 @@
        end else begin
          payload_enable <= select_ctrl ? apb_pwdata[0] : ctrl_enable;
          payload_out_shift <= select_ctrl ? apb_pwdata[12:8] : ctrl_out_shift;
@@ -110,7 +110,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
          payload_thresh1 <= select_thresh1 ? apb_pwdata[15:0] : thresh1;
          payload_thresh2 <= select_thresh2 ? apb_pwdata[15:0] : thresh2;
          payload_thresh3 <= select_thresh3 ? apb_pwdata[15:0] : thresh3;
-@@ -271,6 +277,7 @@
+@@ -279,6 +285,7 @@
      if (apb_rst) begin
        ctrl_enable <= 1'b0;
        ctrl_out_shift <= 5'd16;
@@ -118,7 +118,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
        thresh1 <= 16'h0400;
        thresh2 <= 16'h1000;
        thresh3 <= 16'h4000;
-@@ -281,6 +288,7 @@
+@@ -289,6 +296,7 @@
          if (select_ctrl) begin
            ctrl_enable <= apb_pwdata[0];
            ctrl_out_shift <= apb_pwdata[12:8];
@@ -126,7 +126,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
          end
          if (select_thresh1) begin
            thresh1 <= apb_pwdata[15:0];
-@@ -357,6 +365,7 @@
+@@ -365,6 +373,7 @@
    assign settings_valid = take & ~payload_coef;
    assign settings_enable = payload_enable;
    assign settings_out_shift = payload_out_shift;

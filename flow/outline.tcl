@@ -32,3 +32,12 @@ if {$utilization > $::env(MAX_START_UTILIZATION)} {
 if {$die_width * $die_height > 7.0e6} {
     utl::error FLW 901 "die of [expr {$die_width * $die_height / 1e6}] mm2 exceeds the 7 mm2 outline limit"
 }
+
+# kept tie cells
+# The ID version field comes from one tie cell a bit, so that a new version is a metal change.
+# The tie fanout repair would replace them with cells named after their loads.
+set kept_ties [get_cells -quiet u_apb.u_version.*]
+if {[llength $kept_ties] != 8} {
+    utl::error FLW 903 "[llength $kept_ties] ID version tie cells found, 8 expected"
+}
+set_dont_touch $kept_ties
