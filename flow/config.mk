@@ -34,7 +34,8 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/first_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/spares_place.tcl
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
