@@ -15,7 +15,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk 
 	TOOL_SETTINGS_TCL=$(PROJECT)/tools/pnr_settings.tcl \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-synth flow-floorplan flow-place flow-picture flow-timing flow-check flow-early \
+.PHONY: spare-check flow-synth flow-floorplan flow-place flow-picture flow-timing flow-check flow-early \
 	flow-cts flow-grt flow-route flow-route-timing flow-route-picture flow-clock
 
 # synthesis
@@ -91,3 +91,20 @@ flow-clock:
 		$(OPENROAD) -no_splash -exit -threads $(THREADS) $(PROJECT)/scripts/clock_insertion.tcl \
 		> $(RUN_DIR)/clock_insertion.rpt 2>&1 || (tail -5 $(RUN_DIR)/clock_insertion.rpt; exit 1)
 include $(PROJECT)/tools/views.mk
+
+# spare cells kept after every stage, their clock leaves on the routed layout, and the check
+# failing once on a database with a spare flop removed
+SPARE_STAGES ?= 3_place 4_cts 5_1_grt 5_route 6_final
+spare-check:
+	status=0; \
+	for stage in $(SPARE_STAGES); do \
+		cd $(RUN_DIR) && SPARE_DB=$(RESULTS)/$$stage.odb SPARE_MANIFEST=$(RESULTS)/spares.txt \
+			$(if $(SPARE_LEAVES),SPARE_LEAVES=1) $(LAYPNR) -exit $(PROJECT)/scripts/spare_check.tcl \
+			> $(RUN_DIR)/spare_check_$$stage.log 2>&1 || status=1; \
+		grep -h '^spare check\|^  ' $(RUN_DIR)/spare_check_$$stage.log; \
+	done; \
+	cd $(RUN_DIR) && SPARE_DB=$(RESULTS)/6_final.odb SPARE_MANIFEST=$(RESULTS)/spares.txt SPARE_SELFTEST=1 \
+		$(LAYPNR) -exit $(PROJECT)/scripts/spare_check.tcl > $(RUN_DIR)/spare_check_selftest.log 2>&1 \
+		&& { echo "spare check selftest: the check passed a database without a spare flop"; status=1; } \
+		|| echo "spare check selftest: $$(grep -h '^spare check: FAIL' $(RUN_DIR)/spare_check_selftest.log)"; \
+	exit $$status
