@@ -1,0 +1,53 @@
+module views_top (
+  input         clk,
+  input         rst_n,
+  input         iq_valid,
+  output        iq_ready,
+  input  [63:0] iq_data,
+  input  [2:0]  iq_firing,
+  input         iq_segment_start,
+  output        pwr_valid,
+  input         pwr_ready,
+  output [31:0] pwr_data,
+  input         pclk,
+  input         presetn,
+  input         apb_psel,
+  input         apb_penable,
+  input         apb_pwrite,
+  input  [11:0] apb_paddr,
+  input  [31:0] apb_pwdata,
+  output [31:0] apb_prdata,
+  output        apb_pready,
+  output        apb_pslverr,
+  input         scan_en,
+  input  [15:0] scan_in,
+  output [15:0] scan_out
+);
+
+  balcarce_cf u_block (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .iq_valid         (iq_valid),
+    .iq_ready         (iq_ready),
+    .iq_data          (iq_data),
+    .iq_firing        (iq_firing),
+    .iq_segment_start (iq_segment_start),
+    .pwr_valid        (pwr_valid),
+    .pwr_ready        (pwr_ready),
+    .pwr_data         (pwr_data),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+endmodule
