@@ -107,3 +107,60 @@ $(VIEW)_%.lib: $(VIEW)_%.spef $(VIEW)_func.sdc $(PROJECT)/scripts/write_views_li
 	@$(call views_step,liberty_$*,$@,CORNER=$* ROUTED_ODB=$(VIEWS_DB)/6_final.odb CORNER_SPEF=$(VIEW)_$*.spef \
 		VIEW_SDC=$(VIEW)_func.sdc MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc LIBRARY_NAME=$(VIEWS_REV)_$* VIEW_LIB=$@ \
 		$(LAYPNR) -threads $(VIEWS_THREADS) -exit $(PROJECT)/scripts/write_views_liberty.tcl)
+
+# port timing read back from the timing models
+# Each corner is timed three times: the routed database under the view's SDC, which also
+# gives the mean register arrival, then the routed database and the model at a small top,
+# both under the top's budgets counted from that arrival. VIEWS_MODEL names another pair of
+# models (VIEWS_MODEL_slow.lib and VIEWS_MODEL_fast.lib), READBACK_DIR another report folder.
+STA ?= sta
+ARRIVAL_HELPER ?= /opt/signoff/sdc.tcl
+VIEWS_MODEL ?= $(VIEW)
+READBACK_DIR ?= $(VIEWS_DIR)/readback
+READBACK_CORNERS = slow fast
+READBACK_SCRIPT = $(PROJECT)/scripts/views_readback.tcl
+READBACK_TOP = TOP_VERILOG=$(PROJECT)/scripts/views_top.v PORT_SDC=$(PROJECT)/scripts/views_top.sdc
+
+.PHONY: views-readback views-readback-selftest
+
+views-readback: $(foreach corner,$(READBACK_CORNERS),$(VIEWS_MODEL)_$(corner).lib $(VIEW)_$(corner).spef) \
+		$(VIEW)_func.sdc $(VIEWS_WORK)/source.txt $(READBACK_SCRIPT) $(PROJECT)/scripts/views_readback.py \
+		$(PROJECT)/scripts/views_top.v $(PROJECT)/scripts/views_top.sdc
+	@mkdir -p $(READBACK_DIR)
+	@status=0; \
+	for corner in $(READBACK_CORNERS); do \
+		cd $(READBACK_DIR) && rm -f $${corner}_*.txt $${corner}.rpt; \
+		common="SIDE=flat CORNER=$$corner FLOW_HOME=$(FLOW_HOME) ROUTED_ODB=$(VIEWS_DB)/6_final.odb CORNER_SPEF=$(VIEW)_$$corner.spef"; \
+		env $$common PORT_SDC=$(VIEW)_func.sdc ARRIVAL_HELPER=$(ARRIVAL_HELPER) READBACK=$${corner}_block.txt \
+			$(LAYPNR) -threads $(VIEWS_THREADS) -exit $(READBACK_SCRIPT) > $${corner}_block.log 2>&1 || \
+			{ tail -n 5 $${corner}_block.log; echo "views-readback: block at $$corner failed"; status=1; continue; }; \
+		clk=$$(awk '$$1 == "arrival" && $$2 == "clk" { print $$3 }' $${corner}_block.txt); \
+		pclk=$$(awk '$$1 == "arrival" && $$2 == "pclk" { print $$3 }' $${corner}_block.txt); \
+		arrivals="CLK_ARRIVAL=$$clk PCLK_ARRIVAL=$$pclk"; \
+		env $$common $$arrivals $(READBACK_TOP) READBACK=$${corner}_flat.txt \
+			$(LAYPNR) -threads $(VIEWS_THREADS) -exit $(READBACK_SCRIPT) > $${corner}_flat.log 2>&1 || \
+			{ tail -n 5 $${corner}_flat.log; echo "views-readback: flat at $$corner failed"; status=1; }; \
+		env SIDE=top CORNER=$$corner FLOW_HOME=$(FLOW_HOME) VIEW_LIB=$(VIEWS_MODEL)_$$corner.lib $$arrivals \
+			$(READBACK_TOP) READBACK=$${corner}_top.txt \
+			$(STA) -no_splash -exit $(READBACK_SCRIPT) > $${corner}_top.log 2>&1 || \
+			{ tail -n 5 $${corner}_top.log; echo "views-readback: top at $$corner failed"; status=1; }; \
+		$(VIEWS_PYTHON) $(PROJECT)/scripts/views_readback.py --revision $(VIEWS_REV) --corner $$corner \
+			$${corner}_block.txt $${corner}_flat.txt $${corner}_top.txt $${corner}.rpt || status=1; \
+	done; \
+	exit $$status
+
+# the read-back on a slow model without iq_data[5], which must fail
+views-readback-selftest: $(VIEW)_slow.lib $(VIEW)_fast.lib
+	@rm -rf $(VIEWS_WORK)/readback_selftest && mkdir -p $(VIEWS_WORK)/readback_selftest/model
+	@$(VIEWS_PYTHON) $(PROJECT)/scripts/drop_liberty_pin.py $(VIEW)_slow.lib 'iq_data[5]' \
+		$(VIEWS_WORK)/readback_selftest/model/$(VIEWS_REV)_slow.lib
+	@cp $(VIEW)_fast.lib $(VIEWS_WORK)/readback_selftest/model/
+	@if $(MAKE) --no-print-directory views-readback VIEWS_MODEL=$(VIEWS_WORK)/readback_selftest/model/$(VIEWS_REV) \
+			READBACK_DIR=$(VIEWS_WORK)/readback_selftest > $(VIEWS_WORK)/readback_selftest/make.log 2>&1; then \
+		echo "views-readback-selftest: FAIL, the read-back passed a model without iq_data[5]"; exit 1; fi
+	@grep '^readback: ' $(VIEWS_WORK)/readback_selftest/make.log
+	@grep -q '^readback: .* at the slow corner FAILED' $(VIEWS_WORK)/readback_selftest/make.log || \
+		{ echo "views-readback-selftest: FAIL, the read-back failed for another reason, see $(VIEWS_WORK)/readback_selftest/make.log"; exit 1; }
+	@! grep -q '^readback: .* at the fast corner FAILED' $(VIEWS_WORK)/readback_selftest/make.log || \
+		{ echo "views-readback-selftest: FAIL, the untouched fast model failed too"; exit 1; }
+	@echo "views-readback-selftest: pass, the model without iq_data[5] failed the read-back"
