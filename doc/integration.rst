@@ -324,6 +324,156 @@ arrival at the slow corner, so the files need no helper script to be read. In
 chip-level timing with the block's netlist the port delays no longer apply, and
 the clocks, the case analysis and the exceptions remain.
 
+Read-back of the timing models
+------------------------------
+
+Each model is read back into OpenSTA at a small top, ``scripts/views_top.v``, which holds
+the ``balcarce_cf`` cell of one corner's model with every port tied to a top port of the
+same name. ``scripts/views_top.sdc`` sets the budgets of the port budget table on it in
+the functional mode, with both clocks propagated, the 5% early and late derate, the
+setup and hold uncertainties, ``sg13g2_buf_4`` drivers and 20 fF loads. The model does
+not carry the mean register arrival that the budgets count from, so every port delay of
+the top is moved by the mean that is measured on the routed database at the same corner.
+
+::
+
+   make views-readback VIEWS_RUN=build/flow/main VIEWS_REV=balcarce_cf
+
+At each corner the ports are timed in three runs, and the worst setup and hold slack of
+each port group is compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 30 24
+
+   * - run
+     - design
+     - constraints
+     - timer
+   * - block
+     - routed database with the corner's SPEF
+     - ``<revision>_func.sdc``
+     - the router's
+   * - flat
+     - routed database with the corner's SPEF
+     - ``scripts/views_top.sdc``
+     - the router's
+   * - top
+     - the corner's model at the small top
+     - ``scripts/views_top.sdc``
+     - OpenSTA
+
+The block run also measures the mean arrival, midway between the early and the late
+arrival of every register clock pin. The difference that the model gives the chip is
+top minus block. Of it, flat minus block comes from the constraints and top minus flat
+from the model. The reports are written to
+``build/views/<revision>/readback/<corner>.rpt``. The target fails when a run stops, a
+report section is missing, a value does not parse, a top port reaches no pin of the
+model, or the runs time different sets of ports. Every group is timed on every port in
+all three runs except ``apb_paddr[1:0]``, which reach no register.
+
+The figures below come from the base revision built at commit 5cc69c8 (``make route``,
+``make views``, ``make views-readback``). The mean arrival of ``clk`` was 2.378 ns at the
+slow corner and 1.025 ns at the fast one, and that of ``pclk`` 0.865 and 0.384 ns. The
+engineering-change revision, built on that layout by ``make eco-db``, gave every
+difference within 0.009 ns of these.
+
+.. list-table:: Top minus block, and in parentheses top minus flat (ns)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - group
+     - slow setup
+     - slow hold
+     - fast setup
+     - fast hold
+   * - ``iq_`` inputs
+     - +0.119 (0.000)
+     - +0.118 (-0.001)
+     - +0.034 (+0.001)
+     - +0.066 (-0.001)
+   * - ``iq_ready``
+     - +0.080 (-0.010)
+     - +0.089 (0.000)
+     - +0.051 (-0.004)
+     - +0.023 (+0.002)
+   * - ``pwr_ready``
+     - +0.118 (-0.001)
+     - +0.119 (+0.001)
+     - +0.033 (-0.001)
+     - +0.067 (0.000)
+   * - ``pwr_`` outputs
+     - +0.037 (-0.009)
+     - +0.049 (+0.003)
+     - +0.034 (-0.003)
+     - +0.006 (+0.002)
+   * - ``apb_`` inputs
+     - -0.026 (-0.069)
+     - +0.081 (+0.037)
+     - -0.009 (-0.029)
+     - +0.036 (+0.017)
+   * - ``apb_`` outputs
+     - -0.027 (-0.008)
+     - -0.003 (+0.006)
+     - -0.014 (-0.005)
+     - +0.001 (+0.005)
+   * - ``scan_in``
+     - +0.119 (0.000)
+     - +0.118 (-0.001)
+     - +0.035 (+0.001)
+     - +0.066 (-0.001)
+   * - ``scan_out``
+     - +0.038 (-0.009)
+     - +0.073 (+0.002)
+     - +0.035 (-0.002)
+     - +0.015 (+0.001)
+
+The block's own slack at the slow corner was 0.334 ns in setup (``pwr_ready``) and 0.278
+ns in hold (``scan_in``) at the worst, and at the fast corner 0.058 ns in hold
+(``scan_in``). No group fails at the top.
+
+The constraints account for most of the difference. The view's SDC counts each port delay
+from one register clock pin, and the timer takes that pin's arrival with the derate:
+late for the setup of an input and the hold of an output, early for the hold of an input
+and the setup of an output. On outputs it also credits the clock path that the pin shares
+with the launching register, by 0.03 to 0.07 ns. The top counts from the mean without
+derate. At the slow corner the ``clk`` reference pin arrives 2.259 ns early and 2.497 ns
+late, around the mean of 2.378 ns, so the block times every ``clk`` input 0.119 ns
+tighter than the budgets in both setup and hold. The pin was chosen at the slow corner,
+and at the fast one it lies 0.017 ns before the mean, so the inputs are 0.034 ns tighter
+in setup and 0.067 ns in hold there. On the APB outputs the credit is larger than the
+derate, and the block times them up to 0.019 ns looser than the budgets.
+
+The model itself agrees with the layout within 0.010 ns on the stream and scan ports. On
+the APB inputs the top is short in setup and long in hold. Most APB inputs run 0.5 to
+1.6 mm of wire from the pin to their input buffer, and the model gives that wire as a
+lumped pin capacitance of up to 0.36 pF. The chip's driver is slower into the lumped load
+than into the real wire (0.183 against 0.133 ns on ``apb_pwdata[19]`` at the slow corner),
+so the data arrive later at the top. The top was also timed once in the router's timer
+with the same script, and every figure at the slow corner matched OpenSTA's to 0.1 ps, so
+top minus flat comes from the model and not from the timer.
+
+Weaknesses of the models and notes found by the read-back:
+
+- The hold of the APB inputs is optimistic at the top by up to 0.037 ns at the slow
+  corner and 0.017 ns at the fast one, because of the lumped pin capacitance. Chip-level
+  timing of these ports with the model must keep that margin, or use the block's netlist
+  and SPEF. With the figures above their hold slack at the top is 0.960 ns.
+- These notes do not say that the block's own port timing derates the reference arrival
+  and credits the shared clock path. The block is therefore timed 0.119 ns tighter than
+  the budgets on every ``clk`` input at the slow corner (0.034 to 0.067 ns at the fast
+  one), and up to 0.019 ns looser on the APB outputs.
+- The notes give no arrival that the budgets count from at the fast corner. The slow
+  figure under Clocks (mean 2.328 ns in r05, and the same in this build) is the mean of
+  the late arrivals, with derate, on the router's own parasitics. The budgets of the
+  view's SDC count from 2.378 ns, the midpoint on the hand-off SPEF. A chip that counts
+  from 2.328 ns moves every ``clk`` budget by 0.050 ns.
+
+Not compared: the shift mode, because the models hold the functional mode only; ``rst_n``
+and ``presetn``, which are bounded by a maximum delay from the pin rather than by a
+budget; the clock pins' own period and pulse-width checks; and timing with the
+neighbours' real clock trees.
+
 Status
 ======
 
@@ -331,6 +481,6 @@ The views of both revisions are built by ``make signoff`` from their routed
 databases and read back as described above: those of ``balcarce_cf`` from run
 r05 and those of ``balcarce_cf_eco`` from run r06. The views themselves are not
 judged by the sign-off command. The SPEF's corner factors are estimated from the
-kit's rules, as described above. The timing models are written and checked to
-be present and not empty; they were not read back into a timer or used at a chip
-level here.
+kit's rules, as described above. The timing models of both revisions were read back
+into a timer at a small top, as described above, from the layouts built at commit
+5cc69c8, not from those of r05 and r06. They were not used at a chip level here.
