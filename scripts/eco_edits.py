@@ -242,6 +242,11 @@ def clock_source(netlist, net):
     return ("none", net)
 
 
+# spare cells of the base have no function and no counterpart in the changed netlist
+def is_spare(instance):
+    return instance.startswith("spare_")
+
+
 def register_name(instance):
     return re.sub(r"\$_\w+$", "", instance)
 
@@ -314,6 +319,8 @@ class Simulator:
 def endpoints(netlist):
     found = {}
     for name, (master, pins) in netlist.cells.items():
+        if is_spare(name):
+            continue
         cell = netlist.library[master]
         for pin, nets in pins.items():
             if cell["pins"].get(pin) != "input" or pin in ("CLK", "SCD", "SCE"):
@@ -346,7 +353,8 @@ def main():
     changed_sim = Simulator(changed)
 
     # registers
-    base_registers = {register_name(n): n for n, (m, _) in base.cells.items() if library[m]["sequential"]}
+    base_registers = {register_name(n): n for n, (m, _) in base.cells.items()
+                      if library[m]["sequential"] and not is_spare(n)}
     changed_registers = {register_name(n): n for n, (m, _) in changed.cells.items() if library[m]["sequential"]}
     lost = sorted(set(base_registers) - set(changed_registers))
     if lost:

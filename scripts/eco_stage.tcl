@@ -242,7 +242,8 @@ proc eco_register {name master q_net data neighbours} {
     if {[load_count $tie] >= $::fanout_limit} {
         set ties {}
         foreach inst [$::block getInsts] {
-            if {[[$inst getMaster] getName] eq "sg13g2_tiehi"} { lappend ties [output_net $inst] }
+            if {[[$inst getMaster] getName] ne "sg13g2_tiehi" || [string match spare_* [$inst getName]]} continue
+            if {[output_net $inst] ne "NULL"} { lappend ties [output_net $inst] }
         }
         set tie [nearest_with_room $ties $point "the high ties"]
     }
