@@ -8,10 +8,11 @@ include tools/tools.mk
 include eco/eco.mk
 include tools/mutants/mutants.mk
 include tools/eco.mk
+include tools/metal.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: ci cases model-test bench early place route check-floorplan layout-check signoff signoff-base signoff-eco \
-	signoff-scripts eco-scripts eco-picture insertion-fast ir-600
+	signoff-metal signoff-scripts eco-scripts metal-scripts eco-picture spare-picture insertion-fast ir-600
 
 # generated test inputs (committed)
 cases:
@@ -45,22 +46,27 @@ layout-check: route
 ci: model-test bench place early check-floorplan route checks layout-check
 
 # complete sign-off, outside ci
-# Both revisions are built first: the base to GDS, the engineering change on the base's
-# routed database, and the hand-off views of each. The sign-off command and the project's
-# own scripts then run on the base and on the change, and the target fails if any of them
-# failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_CORES ?= 10
+# The three revisions are built first: the base to GDS, the engineering change and the
+# metal-only change on the base's routed database, and the hand-off views of each. The
+# sign-off command and the project's own scripts then run on the three side by side, with
+# the cores shared between them, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_CORES ?= 5
+SIGNOFF_JOBS ?= 3
 SIGNOFF_ARGS ?=
+METAL_CONFIG ?= signoff/balcarce_cf_metal.toml
 ECO_VIEWS = $(MAKE) views VIEWS_RUN=build/eco/flow VIEWS_REV=balcarce_cf_eco
+METAL_VIEWS = $(MAKE) views VIEWS_RUN=build/metal/flow VIEWS_REV=balcarce_cf_metal
 signoff:
 	$(MAKE) route
 	status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) eco-db || status=1; \
+	$(MAKE) metal-db metal-synth || status=1; \
 	$(ECO_VIEWS) || status=1; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	echo "make signoff: sign-off command and own scripts on both revisions $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \
+	$(METAL_VIEWS) || status=1; \
+	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=target signoff-base signoff-eco signoff-metal || status=1; \
+	echo "make signoff: sign-off command and own scripts on the three revisions $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
 # the command and the own scripts on one revision, on what is built
@@ -78,12 +84,30 @@ signoff-eco:
 	echo "balcarce_cf_eco: sign-off command and own scripts $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
+signoff-metal:
+	status=0; \
+	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/metal_full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) metal-scripts || status=1; \
+	echo "balcarce_cf_metal: sign-off command and own scripts $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \
+	exit $$status
+
 # the changed cells highlighted on the changed layout, and a close-up of the rounding
 eco-picture: eco-count
 	cd build/eco/flow && QT_QPA_PLATFORM=offscreen ROUTED_DEF=results/ihp-sg13g2/balcarce_cf/eco/final.def \
 		CHANGED=$(abspath build/eco/changed_cells.txt) PICTURE=$(abspath build/eco/flow/eco_changed.png) \
 		openroad -no_splash -gui -exit $(abspath scripts/eco_picture.tcl) > eco_picture.log 2>&1 \
 		|| { tail -n 5 eco_picture.log; exit 1; }
+
+# the spare clusters on the routed base, and on the metal-only change with the spares it took
+spare-picture:
+	mkdir -p build/pictures
+	cd $(RUN) && QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(RESULTS)/final.def MANIFEST=$(RESULTS)/spares.txt \
+		PICTURE=$(abspath build/pictures/spares_base.png) openroad -no_splash -gui -exit $(abspath scripts/spare_picture.tcl) \
+		> $(abspath build/pictures/spares_base.log) 2>&1 || { tail -n 5 build/pictures/spares_base.log; exit 1; }
+	cd $(RUN) && QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(METAL_RESULTS)/final.def MANIFEST=$(RESULTS)/spares.txt \
+		USED=$(METAL_RESULTS)/metal_spares.txt PICTURE=$(abspath build/pictures/spares_metal.png) \
+		openroad -no_splash -gui -exit $(abspath scripts/spare_picture.tcl) \
+		> $(abspath build/pictures/spares_metal.log) 2>&1 || { tail -n 5 build/pictures/spares_metal.log; exit 1; }
 
 # insertion at the fast corner, for the SRAM clock lead there
 insertion-fast:
@@ -105,7 +129,7 @@ ir-600:
 signoff-scripts:
 	status=0; \
 	mkdir -p build/signoff; \
-	for target in check-floorplan flow-clock reset-x scan-flush equiv mutant-proofs; do \
+	for target in check-floorplan flow-clock spare-check reset-x scan-flush equiv mutant-proofs; do \
 		$(MAKE) $$target > build/signoff/$$target.log 2>&1 && echo "$$target: pass" || { echo "$$target: FAIL (build/signoff/$$target.log)"; status=1; }; \
 	done; \
 	exit $$status
@@ -117,6 +141,17 @@ eco-scripts:
 	status=0; \
 	mkdir -p build/signoff; \
 	for target in eco-count eco-count-selftest eco-db eco-checks eco-timing; do \
+		$(MAKE) $$target > build/signoff/$$target.log 2>&1 && echo "$$target: pass" || { echo "$$target: FAIL (build/signoff/$$target.log)"; status=1; }; \
+	done; \
+	exit $$status
+
+# own scripts on the metal-only change: the layers and wires against the base, insertion at
+# both corners, reset of the changed rtl, scan shift and equivalence of the changed layout,
+# and the routed timing of both revisions
+metal-scripts:
+	status=0; \
+	mkdir -p build/signoff; \
+	for target in metal-compare metal-insertion metal-checks metal-timing; do \
 		$(MAKE) $$target > build/signoff/$$target.log 2>&1 && echo "$$target: pass" || { echo "$$target: FAIL (build/signoff/$$target.log)"; status=1; }; \
 	done; \
 	exit $$status
