@@ -4,6 +4,7 @@
     "rtl/cf_sync.sv",
     "rtl/cf_reset_sync.sv",
     "rtl/cf_clock_gate.sv",
+    "rtl/cf_tie_cells.sv",
     "rtl/cf_sram_512x64.sv",
     "rtl/cf_iq_input.sv",
     "rtl/cf_ensemble_pair.sv",

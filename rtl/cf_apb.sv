@@ -107,11 +107,19 @@ module cf_apb #(
   logic [31:0] count_value;
   logic        sideband_event;
   logic [31:0] read_value;
+  logic [7:0]  version;
+
+  cf_tie_cells #(
+    .WIDTH (8),
+    .VALUE (8'h01)
+  ) u_version (
+    .value (version)
+  );
 
   always_comb begin
     read_value = '0;
     case (word)
-      WORD_ID: read_value = {16'h4346, 8'h01, 8'(LANES)};
+      WORD_ID: read_value = {16'h4346, version, 8'(LANES)};
       WORD_CTRL: read_value = {19'd0, ctrl_out_shift, 7'd0, ctrl_enable};
       WORD_STATUS: read_value = {27'd0, sideband_error, 2'd0, configured_seen, idle_seen};
       WORD_COUNT: read_value = count_value;

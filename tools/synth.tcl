@@ -25,6 +25,7 @@ set_design_rules -same_polarity -keep_macros
 read_rtl -top balcarce_cf {*}$sources
 link_design
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize
