@@ -457,7 +457,7 @@ Fields
      - version
      - RO
      - 0x01
-     - register map version
+     - register map version, 0x02 in the metal-only revision
    * - [7:0]
      - lanes
      - RO
@@ -532,7 +532,7 @@ Fields
 during either reset and until the core's state has crossed after it.
 ``SIDEBAND_ERROR`` is set when a DROPPED value received from the core differs
 from the one received before it. The first value received after either reset
-sets nothing. A set and a clear in the same cycle leave the bit set.
+sets nothing (the metal-only revision amends this rule for an APB reset). A set and a clear in the same cycle leave the bit set.
 
 .. list-table:: ``COUNT`` (0x00C)
    :header-rows: 1
@@ -552,7 +552,8 @@ sets nothing. A set and a clear in the same cycle leave the bit set.
      - ``DROPPED``
      - RO
      - 0
-     - segments dropped, modulo 65536
+     - segments dropped, modulo 65536. The metal-only revision holds it at
+       0xFFFF.
 
 The counters live in the core, which clears them on a core reset, and are sent
 to ``pclk`` continuously. Both halves of a read come from the same transfer, and
@@ -969,3 +970,86 @@ first word left before the write began keeps the old rule.
    * - both
      - 0
      - truncation
+
+Metal-only revision
+===================
+
+The revision ``balcarce_cf_metal`` is made from the base revision's routed
+layout by rewiring spare cells, so it adds no cell. It differs from the base
+revision in three points. ``DROPPED`` holds at 0xFFFF instead of wrapping,
+``SIDEBAND_ERROR`` stays set while the APB side's copy of ``DROPPED`` is 0xFFFF,
+and ``ID`` reads version 0x02. Everything else in this specification holds for
+both revisions.
+
+.. list-table:: ``ID`` (0x000) in the metal-only revision
+   :header-rows: 1
+   :widths: 12 18 10 14 46
+
+   * - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - [15:8]
+     - version
+     - RO
+     - 0x02
+     - ``ID`` reads 0x4346_0204 with four lanes and 0x4346_0202 with two
+
+Software tells the revisions apart by the version field.
+
+Dropped count
+-------------
+
+The core counts dropped segments up to 0xFFFF and then holds that value until a
+core reset. A segment that is dropped while the count holds is dropped as in the
+base revision, and ``COUNT`` does not change. ``ACCEPTED`` still counts modulo
+65536. The count lives in the core, so an APB reset alone keeps it, and the
+first counter transfer after such a reset brings 0xFFFF again.
+
+Sideband error
+--------------
+
+``SIDEBAND_ERROR`` is set in every ``pclk`` cycle in which the APB side's copy of
+``DROPPED`` is 0xFFFF, in addition to the base rule that a received value which
+differs from the one before it sets the bit. A write of 1 clears the bit only in
+a cycle in which neither rule sets it. A drop after the count has stopped
+changes no value that crosses to the APB side, so without this rule a clear
+would hide it. The first value received after an APB reset alone sets the bit
+when it is 0xFFFF, which amends the base rule that the first value after a reset
+sets nothing. The rule reads the copy in ``pclk``, so the revision adds no
+crossing between the clocks.
+
+The bit is set from the cycle after the copy of 0xFFFF is received. Once a read
+of ``COUNT`` has returned ``DROPPED`` = 0xFFFF, every later read of ``STATUS``
+returns ``SIDEBAND_ERROR`` = 1 until the APB side sees a reset. After a core
+reset alone the bit keeps its value, and a write of 1 then clears it.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 60
+
+   * - requests that meet
+     - outcome
+   * - a drop in the cycle after the drop that brings ``DROPPED`` to 0xFFFF
+     - ``DROPPED`` stays 0xFFFF. At most one segment is dropped per cycle, so
+       this is the closest that two drops can come, and start beats on
+       consecutive cycles produce it (each start beat after the first drops
+       the segment that the one before it opened).
+   * - a write of 1 to ``SIDEBAND_ERROR`` while the copy is 0xFFFF
+     - the bit stays set
+   * - a write of 1 to ``SIDEBAND_ERROR`` in the cycle in which the first copy
+       of 0xFFFF after an APB reset is received
+     - the bit is set in the next cycle and stays set
+   * - APB reset alone while ``DROPPED`` is 0xFFFF
+     - ``SIDEBAND_ERROR`` is cleared and ``COUNT`` reads 0 until the first
+       counter transfer after the reset. ``COUNT`` then reads 0xFFFF in
+       ``DROPPED``, and the bit is set from the next cycle and stays set.
+   * - core reset alone while ``DROPPED`` is 0xFFFF
+     - ``DROPPED`` is cleared and counts again from 0. ``SIDEBAND_ERROR`` stays
+       set until a write of 1 clears it.
+   * - both resets while ``DROPPED`` is 0xFFFF
+     - as in the base revision, ``COUNT`` reads 0 and ``SIDEBAND_ERROR`` is 0
