@@ -6,6 +6,7 @@ CONFIG := signoff/balcarce_cf.toml
 RUN ?= build/flow/main
 include tools/tools.mk
 include eco/eco.mk
+include metal/metal.mk
 include tools/mutants/mutants.mk
 include tools/eco.mk
 
