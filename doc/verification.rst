@@ -254,3 +254,109 @@ pass, and so do the project's own checks: the four-state reset simulation of the
 changed RTL, the scan shift through all 16 chains (11,905 flops, 9 more than the
 base) and eqcheck's proof of the changed layout's netlist against the changed
 RTL (``make eco-checks``).
+
+Metal-only revision
+-------------------
+
+The revision ``balcarce_cf_metal`` is verified on the copy that ``make
+metal-src`` builds in ``build/metal/src/``, with the testbench and model changes
+of ``metal/bench.patch`` and ``metal/model.patch``. The copy's writer model
+stops ``DROPPED`` at 0xFFFF. Its register model expects ``SIDEBAND_ERROR`` to
+end set after a write of 1 while ``DROPPED`` is 0xFFFF and after an APB reset
+alone at that count. After a core reset alone it expects the bit set when the
+count had been 0xFFFF for more than 100 cycles, and otherwise does not judge the
+bit, as in the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - change in the metal-only revision
+   * - ``config`` and every base run
+     - ``ID`` is expected with version 0x02 (0x4346_0204 with four lanes)
+   * - ``dropped_hold``
+     - start beats back to back, each of which drops the segment that the one
+       before it opened, so one segment is dropped per cycle. The stream stops
+       at the 16 counts one bit short of 0xFFFF (0x7FFF to 0xFFFE), and at each
+       a write of 1 must clear the flag. Four more start beats back to back
+       bring ``DROPPED`` to 0xFFFF and drop three more segments, the first in
+       the counter's first cycle at 0xFFFF. A write of 1 while full is followed
+       at once by a read of ``STATUS``, before a cleared bit could be set
+       again. Then ``presetn`` alone (``COUNT`` reads 0xFFFF_0000 and the bit
+       is set, and a write of 1 leaves it set), and ``rst_n`` alone (``COUNT``
+       reads 0, the bit stays set until a write of 1, and counting starts again
+       from 0).
+
+Start beats are the cheapest drops that the input stage allows, since every
+other drop needs a segment to be opened first. The run needs 65,539 of them
+and lasts 66,514 ``clk`` cycles (520 us). In Verilator on the RTL it took
+0.86 s alone and 1.38 s beside two other runs, and most of that is the
+testbench, which opens a scoreboard segment for every start beat. All twelve
+runs took 5.1 s together in ``make metal-bench``, so the design file's bench
+time stays at 40 s. For the gate-level simulation of a final netlist of about
+143,000 cells the run is estimated at 4 to 6 s, from the base runs' speed on
+the base's final netlist (about 100 to 190 us of simulated time a second) plus
+the testbench's own time. That figure is an estimate, because no netlist of this
+revision had been simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check on the changed RTL (``make metal-bench``)
+     - result
+     - base revision
+   * - testbench runs
+     - 12 of 12 pass
+     - 11 of 11
+   * - lines
+     - 100% (742 of 742)
+     - 100% (742)
+   * - branches
+     - 100% (300 of 300)
+     - 100% (300)
+   * - mutants, overall draw
+     - 27 of 30 (90%)
+     - 27 of 30
+   * - mutants, control draw
+     - 20 of 20 (100%)
+     - 20 of 20
+   * - model tests of the copy
+     - 41 pass
+     - 34 pass
+
+The changed lines add no line or branch to the count. The draw is the base's
+and none of its mutants lies on the changed lines, so the three survivors are
+the base's (``cf_lane`` lines 59 and 126, ``cf_estimator`` line 401). Thirteen
+mutants of the changed lines were therefore made by hand and run with the
+simulator against the copy's ``dropped_hold`` run, and every one fails it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - mutant
+     - first failure in ``dropped_hold``
+   * - hold removed (the base counter)
+     - ``COUNT`` after the drops past 0xFFFF
+   * - hold at 0xFFFE
+     - ``COUNT`` after the drop that should reach 0xFFFF
+   * - hold at 0x7FFF, the compare inverted, or ``&&`` as ``||``
+     - ``COUNT`` at the stop 0xBFFF or 0x7FFF
+   * - ``dropped_full`` left out of the set term, or taken from ``ACCEPTED``
+     - a write of 1 while full clears the bit
+   * - ``dropped_full`` stuck at 1
+     - the write of 1 at 0x7FFF does not clear the bit
+   * - ``dropped_full`` without bit 16, 23 or 31 of the copy
+     - the write of 1 at 0xFFFE, 0xFF7F or 0x7FFF does not clear the bit
+   * - the clear ahead of the set
+     - the read right after a write of 1 while full returns 0
+   * - version 0x01
+     - ``ID`` in ``bring_up``
+
+``ACCEPTED`` still wraps, which is base logic and not simulated, because it
+takes 65,536 complete segments. The model tests cover ``ACCEPTED`` counting
+while ``DROPPED`` holds. The gate-level runs of this revision, its equivalence
+with the layout and the rest of its sign-off belong to the changed layout and
+were not run with these checks.

@@ -161,6 +161,7 @@ base's RTL, testbench and model stay as they are.
 | `constraints/` | SDC for the flow and for each sign-off mode |
 | `flow/` | floorplan, grid, scan, clock and placement scripts and flow settings |
 | `eco/` | the engineering change as patches, with its make include |
+| `metal/` | the metal-only revision's RTL, testbench, model and design changes as patches, with its make include |
 | `tools/` | synthesis, place-and-route, simulation and equivalence tool layer |
 | `scripts/` | own checks, the engineering-change stage and count, and the view writers |
 | `signoff/` | sign-off configurations of both revisions and the locked limits |
