@@ -57,34 +57,33 @@ proc leaves_below {net {inverted 0}} {
     return $found
 }
 
-# Siblings are tried first, then leaves one level further up with the same polarity, never
-# past a clock gate.
+# The nearest leaf with room anywhere in the same tree (up to its root or a clock gate) and of
+# the same polarity wins, so that no sink is sent to a sibling leaf a millimetre away.
 proc nearest_room {leaf iterm} {
     lassign [[$iterm getInst] getLocation] x y
     set ancestor $leaf
     set inverted 0
-    for {set level 1} {$level <= 8} {incr level} {
+    for {set level 1} {$level <= 12} {incr level} {
         if {[$ancestor getFirstOutput] eq "NULL"} break
         set driver [[$ancestor getFirstOutput] getInst]
         if {![is_repeater $driver]} break
         incr inverted [inversions $driver]
         set ancestor [[$driver findITerm A] getNet]
-        set best "NULL"
-        set best_distance 0
-        foreach entry [leaves_below $ancestor] {
-            lassign $entry candidate polarity
-            if {$candidate eq $leaf || $polarity % 2 != $inverted % 2} continue
-            if {[llength [leaf_sinks $candidate]] + [leaf_need [$candidate getName]] >= 8} continue
-            lassign [[[$candidate getFirstOutput] getInst] getLocation] candidate_x candidate_y
-            set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
-            if {$best eq "NULL" || $distance < $best_distance} {
-                set best $candidate
-                set best_distance $distance
-            }
-        }
-        if {$best ne "NULL"} { return $best }
     }
-    return "NULL"
+    set best "NULL"
+    set best_distance 0
+    foreach entry [leaves_below $ancestor] {
+        lassign $entry candidate polarity
+        if {$candidate eq $leaf || $polarity % 2 != $inverted % 2} continue
+        if {[llength [leaf_sinks $candidate]] + [leaf_need [$candidate getName]] >= 8} continue
+        lassign [[[$candidate getFirstOutput] getInst] getLocation] candidate_x candidate_y
+        set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    return $best
 }
 
 dict for {name count} $::room_demand {
@@ -111,6 +110,35 @@ dict for {name count} $::room_demand {
     utl::info FLW 963 [format "clock room: leaf %s has %d sinks and room for %d new flops" \
         $name [llength [leaf_sinks $leaf]] $count]
 }
+
+# leaf reach
+# A sink farther than the reach from its leaf driver moves to the nearest leaf of the same
+# tree with room, where that is nearer, so that no leaf wire breaks the clock slew limit.
+set leaf_reach 250000
+set reached 0
+foreach net [$block getNets] {
+    if {[$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clkbuf_leaf_* [$driver getName]]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [leaf_sinks $net] {
+        if {[is_repeater [$iterm getInst]]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= $leaf_reach} continue
+        set best [nearest_room $net $iterm]
+        if {$best eq "NULL"} continue
+        lassign [[[$best getFirstOutput] getInst] getLocation] best_x best_y
+        set best_distance [expr {abs($x - $best_x) + abs($y - $best_y)}]
+        if {$best_distance >= $distance} continue
+        $iterm disconnect
+        $iterm connect $best
+        incr reached
+        utl::info FLW 964 [format "clock reach: %s moved from %s (%.0f um) to %s (%.0f um)" \
+            [[$iterm getInst] getName] [$net getName] [expr {$distance / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
+    }
+}
+utl::info FLW 965 "clock reach: $reached sinks moved to a nearer leaf"
 
 # branch balance
 # The tree builder balances each tap's and each gate's tree on its own, which leaves up to 2 ns

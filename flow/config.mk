@@ -45,7 +45,7 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/placed.tcl
 export PRE_CTS_TCL = $(DESIGN_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/clock_built.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
-export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_SIZE = 7
 export CTS_MAX_SKEW = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 

@@ -31,7 +31,7 @@ set total 0
 foreach {cluster prefix count clocks} $clusters {
     set flops [unit_flops $prefix]
     if {[llength $flops] == 0} {
-        utl::error FLW 950 "spare cluster $cluster: no registers under $prefix"
+        utl::error FLW 970 "spare cluster $cluster: no registers under $prefix"
     }
     set groups [expr {$count == 2 ? [halves $flops] : [list $flops]}]
     set part 0
@@ -89,10 +89,10 @@ foreach {cluster prefix count clocks} $clusters {
                 [expr {$clock eq "" ? "-" : $clock}]]
             incr position
         }
-        utl::info FLW 951 [format "spare cluster %-18s %3d cells at (%.0f, %.0f)" $name [llength $created] $x $y]
+        utl::info FLW 971 [format "spare cluster %-18s %3d cells at (%.0f, %.0f)" $name [llength $created] $x $y]
         incr total [llength $created]
         incr part
     }
 }
 close $manifest
-utl::info FLW 952 "spare cells: $total in [expr {[llength $clusters] / 4}] units"
+utl::info FLW 972 "spare cells: $total in [expr {[llength $clusters] / 4}] units"

@@ -21,7 +21,7 @@ foreach {cluster prefix count clocks} $clusters {
         lassign [anchor_of $group] x y
         set insts [lmap member [dict get $members $name] { $block findInst $member }]
         if {"NULL" in $insts} {
-            utl::error FLW 954 "spare cluster $name: a cell of the plan is missing"
+            utl::error FLW 974 "spare cluster $name: a cell of the plan is missing"
         }
         set rows [expr {([llength $insts] + $columns - 1) / $columns}]
         set position 0
@@ -30,9 +30,9 @@ foreach {cluster prefix count clocks} $clusters {
             $inst setPlacementStatus PLACED
             incr position
         }
-        utl::info FLW 955 [format "spare cluster %-18s %3d cells to (%.0f, %.0f)" $name [llength $insts] $x $y]
+        utl::info FLW 975 [format "spare cluster %-18s %3d cells to (%.0f, %.0f)" $name [llength $insts] $x $y]
         incr moved [llength $insts]
         incr part
     }
 }
-utl::info FLW 953 "spare cells: $moved placed at their units and released for detailed placement"
+utl::info FLW 973 "spare cells: $moved placed at their units and released for detailed placement"
