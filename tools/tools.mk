@@ -15,7 +15,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk 
 	TOOL_SETTINGS_TCL=$(PROJECT)/tools/pnr_settings.tcl \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: spare-check flow-synth flow-floorplan flow-place flow-picture flow-timing flow-check flow-early \
+.PHONY: spare-check flow-synth synth-units flow-floorplan flow-place flow-picture flow-timing flow-check flow-early \
 	flow-cts flow-grt flow-route flow-route-timing flow-route-picture flow-clock
 
 # synthesis
@@ -28,6 +28,17 @@ $(RUN_DIR)/synth.v: $(RTL_FILES) $(PROJECT)/tools/synth.tcl $(PROJECT)/constrain
 	cd $(PROJECT) && $(GATESYN) $(PROJECT)/tools/synth.tcl $@ $(abspath $(RTL_FILES)) $(PROJECT)/constraints/flow.sdc > $(RUN_DIR)/synth.log 2>&1
 
 flow-synth: $(RUN_DIR)/synth.v
+
+# standard cells by unit
+# The count of a module in the cell report includes its SRAMs, so they are taken off here.
+synth-units: $(RTL_FILES)
+	mkdir -p $(RUN_DIR)/units
+	cd $(PROJECT) && $(GATESYN) $(PROJECT)/tools/synth_units.tcl $(RUN_DIR)/units/synth.v $(abspath $(RTL_FILES)) \
+		$(PROJECT)/constraints/flow.sdc > $(RUN_DIR)/units/synth.log 2>&1
+	awk '/^=== /{module = $$2} / cells$$/{cells[module] = $$1} /RM_IHPSG13/{macros[module] = $$1} \
+		END{for (module in cells) printf "%-22s %8d\n", module, cells[module] - macros[module]}' \
+		$(RUN_DIR)/units/synth.cells.txt | sort > $(RUN_DIR)/units/units.txt
+	cat $(RUN_DIR)/units/units.txt
 
 # the stock flow takes the netlist as it is
 $(RESULTS)/1_2_yosys.v: $(RUN_DIR)/synth.v $(PROJECT)/constraints/flow.sdc
