@@ -14,9 +14,11 @@ projection matrices that the two estimates select. The power that is left after
 the projection leaves as a 24-bit value with the two bins beside it.
 
 The block is built in IHP SG13G2 as one flat level, ``balcarce_cf``, at 128 MHz.
-It contains fourteen ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs and about 105,000
-placed standard cells at four lanes. The number of lanes is the parameter
-``LANES`` (4 planned, 2 accepted, about 65,000 cells at 2). The configuration
+It contains fourteen ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs and 123,711
+standard cells at four lanes, as synthesized (``make flow-synth``). The number of
+lanes is the parameter ``LANES`` (4 planned, 2 accepted). The same synthesis
+with ``LANES`` set to 2 gives 76,635 standard cells and eleven SRAMs, against
+the statement of work's estimate of about 65,000 cells. The configuration
 port is APB on its own 50 MHz clock. Ports and registers are specified in the
 BALCARCE-CF interface specification, which this plan does not repeat.
 
@@ -61,36 +63,67 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 12
+   :widths: 18 46 12 14
 
    * - unit
      - function
      - cells (estimate)
+     - cells (synthesized)
    * - ``cf_iq_input``
      - input register, sideband check, write address, segment counters
      - 1,500
+     - 503
    * - ``cf_ensemble_pair`` (4)
      - channel logic of one firing pair: write data, addresses, read capture,
        set select
      - 4 x 900
+     - 2,597 (648 to 651 each)
    * - ``cf_corner_turn``
      - set ownership, read grid, output credits, staged settings
      - 1,000
+     - 2,257
    * - ``cf_estimator``
      - R0, R1 and D accumulation, normalization, CORDIC, bins
      - 17,000
+     - 17,191
    * - ``cf_coef_copy`` (``LANES/2``)
      - three macros, row schedule of its two lanes, load writes
      - 2 x 1,500
+     - 2,075 (1,037 and 1,038)
    * - ``cf_lane`` (``LANES``)
      - two-pixel ensemble buffer, four complex multiply-accumulates, row power
      - 4 x 18,500
+     - 4 x 22,812
    * - ``cf_output``
      - in-order merge, 32-entry FIFO, credits
      - 3,000
+     - 5,151
    * - ``cf_apb``
      - registers, coefficient staging, crossings
      - 3,000
+     - 2,648
+   * - other
+     - reset synchronizers, port buffers, glue between the units
+     -
+     - 79
+   * - across units
+     - logic that the flat synthesis shares or removes across unit boundaries
+     -
+     - -38
+   * - total
+     -
+     - 106,100
+     - 123,711
+
+The synthesized figures are standard cells without the SRAMs, from the RTL of
+commit 628a54b. Each unit was synthesized as a block of its own at its place in
+the design, with the flow's synthesis script and constraints
+(``make synth-units``). The total is that of the flat synthesis of the block
+(``make flow-synth``), which is 38 cells below the sum of the units. The
+estimate was low in the lanes (22,812 against 18,500 each), the output stage and
+the corner turn, close in the estimator and high in the other units. The outline
+is not affected, because it was sized at RTL freeze from the synthesized area
+(see Outline).
 
 The SRAMs, clock gates and synchronizers sit behind the wrappers
 ``cf_sram_512x64``, ``cf_clock_gate``, ``cf_sync`` and ``cf_reset_sync``. Every
