@@ -7,7 +7,9 @@ by reviewers who had no part in it. They worked concrete cases through it,
 recomputed its budgets and reported the faults that they could show. Findings
 R1 to R9 come from that review. Cases C1 to C4 came later, from a second
 reading of the plan against the statement of work, in which nothing was run,
-and were treated in the same way.
+and were treated in the same way. Cases M1 to M5 came from a reading of the
+plan of the spare cells and the metal-only change against the statement of
+work and the specification and RTL of release 1.0, also with nothing run.
 The plan and the interface specification carry every fix, and each case now has
 a testbench run or a flow run that covers it.
 
@@ -132,6 +134,58 @@ a testbench run or a flow run that covers it.
      - A start beat with firing 0 always opens a new segment, also when it
        drops the previous one.
      - sideband
+
+   * - M1
+     - ``DROPPED`` is counted in the input stage, and the APB copies are
+       cleared by an APB reset alone and refilled from the core. Holding only
+       the copy wraps the core counter, so after 0xFFFF, three drops and an APB
+       reset the copy reads 2. The adder has no all-ones net.
+     - high
+     - The hold is on the core counter: a 16-bit detect and a term on each
+       bit's next value. The input stage and each pair channel get a spare
+       cluster, with NAND4 and NOR4 in the mix and 16 more OR2 in the input
+       stage.
+     - ``dropped_hold`` on the changed RTL and layout (three drops after
+       0xFFFF, then an APB reset alone, reads 0xFFFF); metal-only stage, run
+       r10
+   * - M2
+     - An OR on the read lets a write of 1 clear the flag unseen, a set from
+       the core side is a new crossing, and a set after an APB reset alone
+       contradicts the base's first-value rule.
+     - high
+     - The detect runs in ``pclk`` on the APB copy and feeds the flag's set
+       term, which wins over a write of 1. The revision's specification states
+       that the first value after an APB reset alone sets the flag when it is
+       0xFFFF.
+     - ``dropped_hold`` (APB reset alone, core reset alone and writes of 1
+       while full); crossings check of the metal-only revision, run r10
+   * - M3
+     - Synthesis folds the ``ID`` constants into the read multiplexer, so a
+       new version needs an address decode of 10 to 15 cells.
+     - medium
+     - The version field comes from kept tie cells behind ``cf_tie_cells``,
+       one a bit, so that a new version is a re-tie.
+     - the floorplan stops unless the eight cells are in the netlist by name;
+       ``ID`` reads 0x4346_0204 in ``dropped_hold`` on the changed layout, run
+       r10
+   * - M4
+     - An incremental route moves neighbouring nets and clock trunks, which the
+       frozen clock-tree check does not see, and antenna repair adds diodes, a
+       base-layer change.
+     - medium
+     - The stage routes only the touched nets, with every other net held, and
+       lists the rerouted nets. Antenna faults may only be mended by jumpers.
+       The revision's own scripts include the insertion report at both corners.
+     - ``make metal-compare`` and ``make metal-insertion``, run r10
+   * - M5
+     - A dont_touch spare flop stops the tree builder, and spares made after
+       stitching are on no chain.
+     - medium
+     - Spare flops are kept by a name check after every step, not by
+       dont_touch, and are made before stitching so that they join chains of
+       their own clock. The APB cluster has flops on both clocks.
+     - ``make spare-check`` (every stage, and its failing self-test) and the
+       scan shift through every chain, run r09
 
 Results of the runs
 ===================

@@ -820,7 +820,8 @@ to 800 um on Metal5 from east to west and Metal4 from north to south, at about
 0.25 ns/mm. It runs to taps at the street, the channel mouths, the spine, each
 lane band and the output stage, and the near taps are padded to the arrival of
 the farthest one. The tree builder works only below the taps, with leaf clusters
-of at most 8 sinks for the fanout limit.
+of at most 7 sinks, one below the fanout limit, so that most leaves keep room for a
+flop that a change adds beside their registers.
 
 .. list-table::
    :header-rows: 1
@@ -929,6 +930,174 @@ figures with and without them are in the run records. Metal5 carries about a
 fifth of the signal wiring at global route, and the straps took 4.5% of its
 capacity.
 
+Spare cells
+===========
+
+A fix found after the base layers are cut must be made in metal alone, so the
+base carries spare cells wherever a fix can land. They are planned from the data
+flow: each unit whose registers a fix would touch gets a cluster within reach of
+those registers, and each cluster holds what a typical fix there needs. A 16-bit
+compare against a constant with a gated enable takes about 35 cells, a 16-bit
+compare of two words about 40, and a hold or clear of a register byte one
+two-input gate a bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - cells of one cluster
+     - count
+     - use
+   * - ``inv_1``, ``buf_2``
+     - 6, 2
+     - polarity, a branch off a loaded net
+   * - ``nand2_1``, ``nor2_1``
+     - 6, 6
+     - enables, gating
+   * - ``nand3_1``, ``nor3_1``
+     - 2, 2
+     - three-term decode
+   * - ``nand4_1``, ``nor4_1``
+     - 4, 2
+     - 16-bit all-ones or all-zeros detect (four NAND4 and a NOR4)
+   * - ``and2_1``, ``or2_1``
+     - 2, 6
+     - hold, set or clear of single bits
+   * - ``xor2_1``, ``xnor2_1``
+     - 2, 2
+     - bit compare, parity, increment
+   * - ``a21o_1``, ``a21oi_1``
+     - 2, 2
+     - AND-OR terms of next-state logic
+   * - ``mux2_1``
+     - 2
+     - select
+   * - ``tiehi``, ``tielo``
+     - 1, 1
+     - spare constants for a re-tie
+   * - ``sdfrbpq_1`` (scan flop)
+     - 4
+     - a new register, on the cluster's clock
+   * - tie cells of the spares' inputs
+     - 16
+     - every input held low (flop reset pins high), at most 8 to a tie cell
+
+That is 48 gates, 4 flops and 18 tie cells, 70 cells a cluster. The clusters
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 38
+
+   * - unit
+     - clusters
+     - clock of the flops
+     - placed at
+   * - input stage ``u_iq_input``
+     - 1
+     - ``clk``
+     - the street, beside the input register
+   * - input stage counters (``ACCEPTED``, ``DROPPED``)
+     - 1
+     - ``clk``
+     - beside the APB block, where placement puts the counters
+   * - each ensemble pair ``u_pair0`` to ``u_pair3``
+     - 1 each
+     - ``clk``
+     - the pair's channel
+   * - corner turn
+     - 1
+     - ``clk``
+     - the spine
+   * - estimator
+     - 2
+     - ``clk``
+     - one in each half of its registers
+   * - each coefficient copy
+     - 1 each
+     - ``clk``
+     - beside its macros' registers
+   * - each lane
+     - 2 each
+     - ``clk``
+     - one in each half of the lane
+   * - output stage
+     - 1
+     - ``clk``
+     - the east edge
+   * - APB block
+     - 1
+     - two on ``clk``, two on ``pclk``
+     - the APB registers, both ends of the crossings
+
+The input stage's counters have a cluster of their own. Their only reader is
+the count crossing in the APB block, so placement puts them there, about 2 mm
+from the street, and a fix on them from the street's cluster would need wires of
+that length. That cluster has 16 more ``or2_1``, one for each bit of a 16-bit
+counter, because the counters are what the registers report and a hold or clear
+of a whole counter is the likely fix there (16 to 32 cells with the detect).
+With the ties this gives 21 clusters and 1,490 cells, about 1% of the placed
+cells, at the low end of the usual 1 to 2%. They add about 0.2 points of
+utilization.
+
+Each cluster sits at the register of its unit nearest the middle of the unit's
+registers (of one half of them for the estimator and the lanes, split along the
+longer side), as the main global placement leaves them. The cells are made after
+the first global placement, before the scan chains are stitched, so that the
+spare flops join the chains of their own clock like any other flop. They are held
+in place through the main global placement, which packs the other cells around
+them, then moved to their units and released for detailed placement, which moves
+them by a few micrometres. Spare gates and tie cells are dont_touch, so that no
+repair step removes or resizes them. Spare flops are not, because a dont_touch
+flop stops the tree builder; they are kept by a check of every spare cell by name
+and master after placement, the tree, global and detailed routing and the final
+step (``make spare-check``, which fails on a database with one spare flop
+removed). Each spare flop joins an ordinary clock leaf of its clock near its
+cluster, and the leaves stay within the fanout limit.
+
+The version byte of ``ID`` comes from eight tie cells behind the wrapper
+``cf_tie_cells``, one a bit, which synthesis and the tie fanout repair keep by
+name. Synthesis would otherwise fold the constant into the read multiplexer,
+where a new version would need an address decode of 10 to 15 cells. With the tie
+cells a new version is a re-tie. This is the one RTL change of the base for the
+spare plan.
+
+Metal-only change
+=================
+
+The metal-only revision ``balcarce_cf_metal`` holds ``COUNT.DROPPED`` at 0xFFFF,
+sets ``STATUS.SIDEBAND_ERROR`` while the APB copy of the count is 0xFFFF, and
+reads version 0x02 in ``ID`` (interface specification, section Metal-only
+revision). It is made on the base's routed database with spare cells and tie cells
+alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - rule
+     - logic
+     - cells
+   * - ``DROPPED`` holds at 0xFFFF until a core reset
+     - full = AND of the 16 counter bits, four NAND4 and a NOR4 (twice, for the
+       fanout); each bit's next value ORed with full and not reset
+     - 23 of the counters' cluster
+   * - the flag is set while the copy is 0xFFFF
+     - the same detect on the APB copy, ORed into the flag's next value, so
+       that the set wins over a write of 1
+     - 7 of the APB cluster
+   * - ``ID`` version 0x02
+     - the tie cells of bits 8 and 9 trade their nets
+     - none
+
+The hold works on each bit's next value rather than on the increment enable, so
+it does not depend on how synthesis built the adder, and the reset term keeps the
+core reset able to clear a full count. The stage takes the touched nets' wires
+out, routes them in a session of its own in which every other net is held as
+fixed wiring, and splices their wiring back, so that no other wire, the clock
+tree's included, moves. Antenna faults on the rerouted nets may only be mended by
+jumpers, since a diode is a new cell.
+
 Engineering change
 ==================
 
@@ -952,8 +1121,9 @@ thresholds, so that every pixel of a segment uses one rule. Software can tell
 the revisions apart by writing the bit and reading it back. The table of the
 engineering change, with centres :math:`v/16`, is loaded over APB as before.
 
-The base has no spare cells. The change adds its nine flops and about 40 gates
-as new cells, which count against the 300, and adds no clock buffer. The bin
+The change adds its nine flops and about 40 gates as new cells rather than
+taking spare cells, because it is made before the masks are cut. They count
+against the 300, and the change adds no clock buffer. The bin
 logic that reads ``theta[15:12]`` lies about 1 mm from the angle register, so the
 increment is placed beside the bin registers, where the base already repeats the
 angle bits; ``theta[11]`` and ``theta[12]`` reach it through a buffer each, and
@@ -999,13 +1169,17 @@ no new clock wiring beyond one leaf branch:
      - estimator gate
 
 The library's fanout limit of 8 applies to clock nets as well as to data nets,
-and the sign-off command checks it on both. The tree builder fills most leaves to
-exactly 8 sinks (48 of the 52 ``pclk`` leaves at RTL freeze), so room is made
-when the tree is built. The list above is kept in the flow settings, and after
-the tree is built each listed register's leaf is brought down to 8 sinks less
-the number of new flops that will join it. The farthest other sinks move to the
-nearest leaf with room under the same parent, or one level further up with the
-same polarity, and never across a clock gate. Branch balancing and timing repair
+and the sign-off command checks it on both. With leaves of 8 the tree builder
+filled most of them (48 of the 52 ``pclk`` leaves at RTL freeze), and the spare
+flops of the base fill more, so the leaves are built with at most 7 sinks and
+room is made when the tree is built. The list above is kept in the flow
+settings, and after the tree is built each listed register's leaf is brought
+down to 8 sinks less the number of new flops that will join it. The farthest
+other sinks move to the nearest leaf with room in the same tree with the same
+polarity, and never across a clock gate. A sink more than 250 um from its leaf
+driver moves the same way when a nearer leaf has room, because a leaf wire of a
+millimetre breaks the clock slew limit at the typical corner (172 ps against
+150 ps, seen once with leaves of 8). Branch balancing and timing repair
 then run on the final leaves. The leaves of the layout and the sinks moved are
 printed in the tree step's log and recorded with each run. The new flops join the
 existing scan chains, next to the register that they sit beside. The change is

@@ -5,22 +5,25 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
+# The input stage's counters sit beside the APB block, their only reader, far from the
+# street, so they get a cluster of their own.
 set clusters {
-    input       u_iq_input       1 clk
-    pair0       u_pair0          1 clk
-    pair1       u_pair1          1 clk
-    pair2       u_pair2          1 clk
-    pair3       u_pair3          1 clk
-    corner_turn u_corner_turn    1 clk
-    estimator   u_estimator      2 clk
-    copy0       g_copy[0].u_copy 1 clk
-    copy1       g_copy[1].u_copy 1 clk
-    lane0       g_lane[0].u_lane 2 clk
-    lane1       g_lane[1].u_lane 2 clk
-    lane2       g_lane[2].u_lane 2 clk
-    lane3       g_lane[3].u_lane 2 clk
-    output      u_output         1 clk
-    apb         u_apb            1 {clk pclk}
+    input       {u_iq_input.*}                               1 clk
+    counters    {u_iq_input.accepted?* u_iq_input.dropped?*} 1 clk
+    pair0       {u_pair0.*}                                  1 clk
+    pair1       {u_pair1.*}                                  1 clk
+    pair2       {u_pair2.*}                                  1 clk
+    pair3       {u_pair3.*}                                  1 clk
+    corner_turn {u_corner_turn.*}                            1 clk
+    estimator   {u_estimator.*}                              2 clk
+    copy0       {g_copy?0?.u_copy.*}                         1 clk
+    copy1       {g_copy?1?.u_copy.*}                         1 clk
+    lane0       {g_lane?0?.u_lane.*}                         2 clk
+    lane1       {g_lane?1?.u_lane.*}                         2 clk
+    lane2       {g_lane?2?.u_lane.*}                         2 clk
+    lane3       {g_lane?3?.u_lane.*}                         2 clk
+    output      {u_output.*}                                 1 clk
+    apb         {u_apb.*}                                    1 {clk pclk}
 }
 
 set gate_mix {
@@ -29,9 +32,9 @@ set gate_mix {
     sg13g2_xor2_1 2 sg13g2_xnor2_1 2 sg13g2_a21o_1 2 sg13g2_a21oi_1 2 sg13g2_mux2_1 2
 }
 
-# The input stage also gets one two-input gate a bit for a hold or clear of its 16-bit
-# counters, which the registers report and which have no spare term of their own.
-set extra_gates {input {sg13g2_or2_1 16}}
+# The counters' cluster also gets one two-input gate a bit for a hold or clear of a 16-bit
+# counter, which the registers report and which has no spare term of its own.
+set extra_gates {counters {sg13g2_or2_1 16}}
 set flops_per_cluster 4
 set tie_loads 8
 
@@ -48,13 +51,17 @@ proc centre {inst} {
 }
 
 # unit registers
-proc unit_flops {prefix} {
+proc unit_flops {patterns} {
     set found {}
-    set length [string length $prefix]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
         set name [string map {\\ ""} [$inst getName]]
-        if {[string equal -length [expr {$length + 1}] $name "$prefix."]} { lappend found $inst }
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend found $inst
+                break
+            }
+        }
     }
     return $found
 }

@@ -28,6 +28,7 @@ proc tie_inputs {iterms prefix master index_name} {
 
 set manifest [open $::env(RESULTS_DIR)/spares.txt w]
 set total 0
+set made 0
 foreach {cluster prefix count clocks} $clusters {
     set flops [unit_flops $prefix]
     if {[llength $flops] == 0} {
@@ -91,8 +92,9 @@ foreach {cluster prefix count clocks} $clusters {
         }
         utl::info FLW 971 [format "spare cluster %-18s %3d cells at (%.0f, %.0f)" $name [llength $created] $x $y]
         incr total [llength $created]
+        incr made
         incr part
     }
 }
 close $manifest
-utl::info FLW 972 "spare cells: $total in [expr {[llength $clusters] / 4}] units"
+utl::info FLW 972 "spare cells: $total in $made clusters"

@@ -196,12 +196,12 @@ proc set_term {cluster register set_net name} {
 # holds the count. Under a core reset the base logic clears it as before.
 set dropped [word u_iq_input.dropped 16]
 set dropped_q [lmap inst $dropped { [$inst findITerm Q] getNet }]
-set anchor [center [find_inst spare_input_gate0]]
+set anchor [center [find_inst spare_counters_gate0]]
 set core_reset [nearest_with_room [buffer_tree [register u_core_reset.rst]] $anchor "the core reset"]
-lassign [full_detect spare_input metal_dropped $dropped_q $core_reset 2] hold_low hold_high
+lassign [full_detect spare_counters metal_dropped $dropped_q $core_reset 2] hold_low hold_high
 set bit 0
 foreach inst $dropped {
-    set_term spare_input $inst [expr {$bit < 8 ? $hold_low : $hold_high}] "metal_dropped_next$bit"
+    set_term spare_counters $inst [expr {$bit < 8 ? $hold_low : $hold_high}] "metal_dropped_next$bit"
     incr bit
 }
 
