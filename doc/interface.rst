@@ -556,9 +556,13 @@ sets nothing. A set and a clear in the same cycle leave the bit set.
 
 The counters live in the core, which clears them on a core reset, and are sent
 to ``pclk`` continuously. Both halves of a read come from the same transfer, and
-a read lags the core by a few cycles of each clock. After an APB reset alone
-``COUNT`` reads 0 until the first transfer after the reset arrives, at most 32
-pclk cycles after ``presetn`` rises.
+a read lags the core by a few cycles of each clock. The core counts a segment at
+the clk edge after the one that takes its last or its dropping beat, and sends
+the new count one edge later at the earliest. The count then passes two
+synchronizer stages and the register, so a read shows it no earlier than when
+its setup phase is sampled at the fourth pclk edge after that send. After an
+APB reset alone ``COUNT`` reads 0 until the first transfer after the reset
+arrives, at most 32 pclk cycles after ``presetn`` rises.
 
 .. list-table:: ``THRESH1`` to ``THRESH3`` (0x010, 0x014, 0x018)
    :header-rows: 1
