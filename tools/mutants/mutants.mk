@@ -1,7 +1,7 @@
 MUTANT_ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))/../..)))
 MUTANT_OUT ?= $(MUTANT_ROOT)/build/mutproof/proofs
 MUTANT_THREADS ?= 4
-MUTANT_PROOFS ?= angle_bit5 angle_bit5_eco head_load
+MUTANT_PROOFS ?= angle_bit5 angle_bit5_eco head_load head_load_tail
 
 .PHONY: mutant-proofs
 

@@ -25,6 +25,10 @@ angle_sum="  assign angle = {direction[0], 15'd0} + angle_term[0] + angle_term[1
 define() {
   patch_file=
   mode=strict
+  clocks="'clk'"
+  resets="{rst: 1}"
+  constants="{scan_en: 0}"
+  two_clocks=
   case $1 in
     angle_bit5|angle_bit5_eco|angle_bit12)
       unit=rtl/cf_estimator.sv
@@ -54,6 +58,73 @@ define() {
         mode=reset
       fi
       ;;
+    head_load_tail)
+      unit=rtl/cf_lane.sv
+      sources="rtl/cf_clock_gate.sv rtl/cf_lane.sv"
+      before="  assign load_head = pixel_load & (advance ? ~tail_valid : ~head_valid);"
+      after="  assign load_head = pixel_load & (advance ? tail_valid : ~head_valid);"
+      top=cf_lane_slotted
+      wrapper=$here/cf_lane_slotted.sv
+      ;;
+    # the next four need sequential input rules, and the checker does not prove them
+    memory_reset_write)
+      unit=rtl/cf_output.sv
+      sources="rtl/cf_output.sv"
+      before="        memory[i] <= '0;
+      end
+      write_pointer <= '0;"
+      after="        memory[i] <= '0;
+      end
+      memory[write_pointer] <= merge_word;
+      write_pointer <= '0;"
+      top=cf_output
+      wrapper=
+      mode=reset
+      constants=
+      ;;
+    count_request_unreset)
+      unit=rtl/cf_apb.sv
+      sources="rtl/cf_sync.sv rtl/cf_apb.sv"
+      before="  cf_sync #(.WIDTH(1), .STAGES(2)) u_count_request_sync (
+    .clk (pclk),
+    .rst (pclk_end_rst),
+    .d   (count_request),
+    .q   (count_request_seen)
+  );"
+      after="  logic [1:0] count_request_stage;
+
+  always_ff @(posedge pclk) begin
+    count_request_stage[0] <= pclk_end_rst ? 1'b0 : count_request;
+    count_request_stage[1] <= count_request_stage[0];
+  end
+
+  assign count_request_seen = count_request_stage[1];"
+      top=cf_apb
+      wrapper=
+      mode=reset
+      clocks="['clk', 'pclk']"
+      resets="{rst: 1, apb_rst: 1}"
+      constants=
+      two_clocks=1
+      ;;
+    coef_valid_reset)
+      unit=rtl/cf_lane.sv
+      sources="rtl/cf_clock_gate.sv rtl/cf_lane.sv"
+      before="      coef_valid    <= 1'b0;"
+      after="      coef_valid    <= 1'b1;"
+      top=cf_lane_after_reset
+      wrapper=$here/cf_lane_after_reset.sv
+      mode=reset
+      ;;
+    product_valid_held)
+      unit=rtl/cf_lane.sv
+      sources="rtl/cf_clock_gate.sv rtl/cf_lane.sv"
+      before="      product_valid <= coef_valid | upper_valid;"
+      after="      product_valid <= 1'b1;"
+      top=cf_lane
+      wrapper=
+      mode=reset
+      ;;
     product_valid_reset)
       unit=rtl/cf_lane.sv
       sources="rtl/cf_clock_gate.sv rtl/cf_lane.sv"
@@ -80,13 +151,14 @@ write_job() {
     echo "liberty_files: ['in/$(basename "$cell_lib")']"
     echo "mode: $mode"
     if [ "$mode" = reset ]; then
-      echo "reset: {rst: 1}"
+      echo "reset: $resets"
       echo "reset_cycles: 2"
     fi
+    [ -n "$two_clocks" ] && echo "control_rule: off"
     echo "golden_x: free"
     echo "coarse_cells: true"
-    echo "clock: ['clk']"
-    echo "constants: {scan_en: 0}"
+    echo "clock: $clocks"
+    [ -n "$constants" ] && echo "constants: $constants"
     echo "hints: ['in/stages']"
     echo "budget_wall_s: $budget"
     echo "threads: $threads"
