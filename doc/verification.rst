@@ -18,8 +18,9 @@ Testbench runs
      - what it checks
    * - ``workload``
      - nine segments at full input rate, five of them from the model with
-       expected words (one of tones beside every velocity bin edge), and the
-       figure ``lane_cycles_per_pixel``
+       expected words, and the figure ``lane_cycles_per_pixel``. One of them
+       holds pixels beside every velocity bin edge whose bin changes when a
+       low bit of x or y in the vectoring is forced to 0 or to 1
    * - ``backpressure``
      - the sustained workload with ``pwr_ready`` low for 60 of every 1,024
        cycles plus single-cycle drops; throughput, order and data
@@ -28,16 +29,20 @@ Testbench runs
        one-cycle ``pwr_ready`` drops in mid-segment (review finding R1)
    * - ``sideband``
      - the model's sideband stream, early segment starts, wrong firings,
-       beats outside a segment, COUNT and the sticky SIDEBAND_ERROR
+       beats outside a segment, COUNT and the sticky SIDEBAND_ERROR, then 48
+       drops against back-to-back COUNT reads, each held to the earliest read
+       that the interface specification allows
    * - ``config``
      - reset values, field masks, unmapped addresses, refused coefficient
        writes, a second table, settings that change at a segment boundary
    * - ``core_reset``
-     - ``rst_n`` alone in mid-traffic at its minimum length, accesses in the
-       first cycle after it, bins against the programmed thresholds (R4)
+     - ``rst_n`` alone in mid-traffic at its minimum length, a beat and a
+       settings write in the first cycle after it (the write must end without
+       ``apb_pslverr``), bins against the programmed thresholds (R4)
    * - ``apb_reset``
-     - ``presetn`` alone in mid-traffic: the segment being read keeps its
-       settings, then the writer stops
+     - ``presetn`` alone in mid-traffic after a dropped segment: the segment
+       being read keeps its settings, the writer stops, and the first count
+       after the reset leaves SIDEBAND_ERROR clear
    * - ``both_resets``
      - both resets together from random inputs, then again with the clock
        gates closed
@@ -54,11 +59,48 @@ backpressure only order, data and the earliest time are checked.
 Coverage and mutants
 --------------------
 
-The runs reach 100% of lines (742) and branches (300). Of the sign-off
-command's mutants 27 of 30 are caught in the overall draw and 20 of 20 in the
-control draw. None of the three survivors changes an output of the block, so no
-test can catch them. Two are proved equivalent to the RTL with the equivalence
-checker, and one rests on an argument.
+The runs reach 100% of lines (742) and branches (300). The sign-off command
+draws 30 mutants over all modules and 20 more in control logic, and the bars are
+85% and 70%. Four draws of the mutants check (signoff 1.6d) were run with ``--only
+lock,design,bench,coverage,mutants``, each into an output folder of its own: the
+default draw and ``--seed 7``, on the base RTL (``signoff/balcarce_cf.toml``) and
+on the changed RTL (``signoff/balcarce_cf_eco.toml`` after ``make eco-src``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 36
+
+   * - draw
+     - RTL
+     - overall
+     - control
+     - survivors
+   * - default
+     - base
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - three, two proved and one argued (below)
+   * - ``--seed 7``
+     - base
+     - 27 of 30 (90%)
+     - 16 of 20 (80%)
+     - seven, one proved and six argued (Second draw)
+   * - default
+     - changed
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - the same three as on the base RTL
+   * - ``--seed 7``
+     - changed
+     - 27 of 30 (90%)
+     - 16 of 20 (80%)
+     - the same seven as on the base RTL
+
+Every draw passes both bars, and lines and branches stay at 100% on both RTLs
+(756 lines and 302 branches on the changed one). None of the three survivors of
+the default draw changes an output of the block, so no test can catch them. Two
+are proved equivalent to the RTL with the equivalence checker, and one rests on
+an argument.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +128,9 @@ therefore agree in every cycle for every input sequence that the stated inputs
 allow, from reset or otherwise.
 Each proof also checks the netlist of the mutated text against that text, so
 the synthesis step in between is not trusted. ``make mutant-proofs`` runs both,
-and the estimator's proof again on the engineering-change revision. It fails on
+the estimator's proof again on the engineering-change revision, and the proof of
+the second draw's ``load_head`` survivor (``head_load_tail``), and passed with 4
+of 4 proved on the RTL of the draws above. It fails on
 a mutant that does change an output, such as bit 12 of the same partial sum
 stuck at 0 (the checker reports a difference at ``vel_bin``).
 
@@ -144,6 +188,119 @@ so the registers cannot be paired one to one. Letting the registers that no
 reset sets be chosen after the reset, or coupled between the designs, also
 ended without an answer (300 s each). Taking them as unseen was rejected,
 because under these inputs the RTL's own power-up values can reach the outputs.
+
+Second draw
+~~~~~~~~~~~
+
+Before the tests named below were added, the ``--seed 7`` draw on the base RTL
+caught 24 of 30 overall, under the bar, and 15 of 20 in control. Four of its
+eleven survivors changed an output, and each now fails a run. One is proved
+equivalent, and six are argued, because the checker cannot state the
+sequential input rules that hide them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - survivor
+     - what it changes
+     - settled by
+   * - ``cf_est_rotate`` line 21, bit 0 of ``x`` after step 4 stuck at 0 when
+       ``y`` >= 0
+     - the last direction, and with it the bin, of a few R1 values near an
+       edge that no tone had reached
+     - ``workload``, caught (pixel with R1 = 18905 - 7896j)
+   * - ``cf_apb`` line 224, ``pclk_end_rst_late`` stuck at 0 in the
+       ``interrupted`` term
+     - a transfer that begins during a core reset ends with ``apb_pslverr``
+     - ``core_reset``, caught
+   * - ``cf_sync`` line 27, the count request synchronizer's output taken
+       from its first stage
+     - ``COUNT`` shows a new count one pclk cycle early
+     - ``sideband``, caught
+   * - ``cf_apb`` line 416, ``count_take`` stuck at 1
+     - ``COUNT`` copies the core's registers in every cycle, and the first
+       count after an APB reset sets SIDEBAND_ERROR when DROPPED is not 0
+     - ``apb_reset``, caught (``sideband`` also fails)
+   * - ``cf_lane`` line 126, lane 0's ``tail_valid`` inverted in the advance
+       branch of ``load_head``
+     - nothing while no load meets an advance
+     - proved, ``head_load_tail``
+   * - ``cf_lane`` line 138, lane 0's ``tail_bins[3]`` inverted in every
+       cycle
+     - nothing in an even lane
+     - argued
+   * - ``cf_lane`` line 59, lane 3's ``coef_valid`` reset to 1
+     - one empty row through the lane after each reset
+     - argued
+   * - ``cf_lane`` line 88, lane 3's ``product_valid`` held at 1
+     - extra loads of ``half_re`` and ``half_im``, and an open clock gate
+     - argued
+   * - ``cf_coef_copy`` line 55, copy 1's second row counter counting while
+       idle
+     - ``row_index`` while ``row_valid`` is low
+     - argued
+   * - ``cf_output`` line 61, the FIFO written during reset
+     - the entry at ``write_pointer`` in the first reset cycle
+     - argued
+   * - ``cf_sync`` line 22, the count request synchronizer's second stage
+       without reset
+     - that stage in the first reset cycle
+     - argued
+
+The edge segment now has a pixel for each low bit of ``x`` and ``y`` forced to 0
+and to 1 after each vectoring step, where such a pixel exists (the test cases'
+notes list how they were found). The ``head_load_tail`` proof uses the same rule
+as ``head_load``, so the two survivors of ``load_head`` are both proved.
+
+The arguments rest on the fixed schedule of the pipeline table, on the minimum
+reset length and on the order in which the FIFO is written and read.
+
+* Tail bins. The mutant stores the complement of bit 3 and complements it again
+  in every cycle that holds it. In an even lane the tail's bins are loaded
+  exactly two cycles before the head advances and copies them, so the bit has
+  been complemented twice. In an odd lane the gap is three cycles and the same
+  mutant would change ``vel_bin``. A probe module run beside the testbench in
+  the simulator saw only these gaps in ``workload``, ``backpressure``, ``gaps``
+  and ``random`` (seed 1), 1,023 to 1,897 times a lane. It is not kept, because
+  the testbench may not reach inside the block.
+* ``coef_valid`` reset to 1. In the first cycle after a reset an empty row
+  enters lane 3 with its first and last flags at 0. It loads ``half_re``,
+  ``row_re`` and the squares and adds to ``power_sum``, but raises no result,
+  which needs the last flag. The next real row 0 starts ``power_sum`` again, and
+  every register that the empty row loaded is loaded again before it is read.
+  No row reaches a lane within six cycles of a reset, since a segment has to be
+  written first.
+* ``product_valid`` held at 1. ``half_re`` and ``half_im`` load in every cycle
+  without an upper half. A lane gets a row every other cycle at most, because
+  its copy alternates between two lanes, so each upper half follows its own
+  lower half, which loads the same value in both designs. Every register behind
+  the lane's clock gate has an enable of its own, so the open gate loads nothing
+  else.
+* Idle row counter. ``step`` is read only while its sequencer is busy, except
+  through ``read_row``, which takes the second sequencer's row in every cycle
+  without a read. That value reaches lanes 2 and 3 as ``row_index`` while
+  ``row_valid`` is low. There it only sets the first and last flags of empty
+  pipeline slots, and every use of those flags is gated by the matching valid
+  flag.
+* FIFO written during reset. The mutant writes ``merge_word`` into the entry at
+  ``write_pointer`` in a reset cycle. The second reset cycle clears it again, and
+  after a reset no entry is read before it is written, since ``memory_count``
+  starts at 0.
+* Unreset synchronizer stage. During a reset the second stage takes the first
+  stage instead of 0. From the second reset cycle on it holds 0, as in the RTL,
+  and ``pclk_end_rst`` lasts far longer at the minimum reset length.
+
+The checker was run on four of these, each in mode ``reset`` on its unit, and
+proved none. For the FIFO it ended without an answer after 300 s (no relation
+between the registers found). For ``coef_valid`` and ``product_valid`` it found
+a difference at ``result_word`` with the lane's inputs free, and both traces give
+the lane rows in consecutive cycles, the first also a reset of one cycle. For the
+synchronizer stage it found a difference at ``apb_prdata`` after resets of one
+cycle. None of these inputs reaches a unit of the block, but the proofs would
+need them stated as rules over several cycles. ``tools/mutants/prove.sh`` keeps
+the four attempts (``memory_reset_write``, ``coef_valid_reset``,
+``product_valid_held``, ``count_request_unreset``) so that they can be run again.
 
 Own checks
 ----------
@@ -242,10 +399,13 @@ the refresh), ``staged_vel_round`` (the refresh lands before ``iq_ready``
 rises), the active ``vel_round`` (loaded at the first pair read) and
 ``bin_vel_round`` (``theta`` resets to 0).
 
-A second draw (``--seed 7``) catches 25 of 30 overall, below the bar, and 16
-of 20 in control. Its nine survivors all lie in logic that the change does
-not touch (``cf_lane``, ``cf_est_rotate``, ``cf_sync``, ``cf_coef_copy``,
-``cf_output``), so the base testbench has the same gaps.
+The ``--seed 7`` draw on the changed RTL caught 25 of 30 overall, below the bar,
+and 16 of 20 in control, with survivors only in logic that the change does not
+touch. With the tests added for the base (Second draw) it catches 27 of 30 and
+16 of 20, and its seven survivors are those of the base draw. The default draw
+on the changed RTL, run again with the same testbench, catches 27 of 30 and 20
+of 20 and keeps the base's three survivors, as the earlier ``make eco-bench``
+run did.
 
 On the changed layout (run r06) the sign-off command's gate-level simulation
 passes all twelve runs on the synthesized and the final netlist from three

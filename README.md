@@ -104,16 +104,22 @@ Closed:
   at both corners, SDC of both modes and the pin order), built by `make signoff`
   from the routed databases of r05 and r06, and the integration notes;
 - the surviving mutants: bit 5 of the angle sum (base and changed RTL) and the
-  lane's `load_head` mutant are proved equivalent by eqcheck (`make mutant-proofs`).
+  lane's two `load_head` mutants are proved equivalent by eqcheck
+  (`make mutant-proofs`);
+- the second mutant draw (`--seed 7`): four survivors that changed an output now
+  fail a run (a vectoring bit, the interrupted-transfer rule, and two faults of
+  the counter crossing), and both draws pass both bars on both RTLs (27 of 30
+  overall in each, 20 of 20 in control in the default draw and 16 of 20 in the
+  second).
 
 Open, and weaknesses found:
 
-- The reset value of a lane's `product_valid` (mutant survivor) is argued
-  unobservable in the verification notes, not proved.
-- A second mutant draw (`--seed 7`) catches 25 of 30 on the changed RTL, below
-  the bar of 85%, and 16 of 20 in control; its survivors lie in logic that the
-  change does not touch, so the base testbench has the same gaps. No test has
-  been added for them yet.
+- Seven mutant survivors are argued unobservable in the verification notes, not
+  proved: the reset value of a lane's `product_valid` in the default draw, and
+  six of the `--seed 7` draw (a lane's tail bins, its `coef_valid` reset and
+  `product_valid` enable, a coefficient copy's idle row counter, the output FIFO
+  written during reset, and an unreset synchronizer stage). eqcheck does not
+  prove them, because each is hidden by an input rule over several cycles.
 - The SRAM clock lead at the fast corner is 0.416 ns (`make insertion-fast` on
   r05's layout, with the flow's parasitics), against about 0.5 ns in the plan;
   hold at the fast corner passes with +0.060 ns.
