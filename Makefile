@@ -152,7 +152,7 @@ eco-scripts:
 metal-scripts:
 	status=0; \
 	mkdir -p build/signoff; \
-	for target in metal-compare metal-insertion metal-checks metal-timing; do \
+	for target in metal-compare metal-compare-selftest metal-insertion metal-checks metal-timing; do \
 		$(MAKE) $$target > build/signoff/$$target.log 2>&1 && echo "$$target: pass" || { echo "$$target: FAIL (build/signoff/$$target.log)"; status=1; }; \
 	done; \
 	exit $$status

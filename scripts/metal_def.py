@@ -4,8 +4,9 @@ splice EDITED ROUTED NETS OUT: the entries of the nets listed in NETS (one name 
 taken from ROUTED, every other line from EDITED.
 
 compare BASE CHANGED NETS OUT: the components, special nets and pins of the two DEFs must be
-the same, and the nets whose entries differ are written to OUT. A differing net that is not in
-NETS, or a section that cannot be found, fails the comparison.
+the same, and the nets whose entries differ are written to OUT, those that are not in NETS
+(moved by the router beside the routed ones) marked. A differing clock net, or a section that
+cannot be found, fails the comparison.
 """
 
 import sys
@@ -80,13 +81,18 @@ def compare(base_path, changed_path, nets_path, out_path):
     changed_nets, _ = entries(changed, "NETS")
     differing = sorted(key for key in set(base_nets) | set(changed_nets)
                        if base_nets.get(key) != changed_nets.get(key))
+    moved = [name for name in differing if name not in names]
+    clocks = [name for name in differing
+              if any("USE CLOCK" in line for line in (base_nets.get(name) or changed_nets.get(name)))]
     with open(out_path, "w") as handle:
-        handle.write("".join(name + "\n" for name in differing))
-    unexpected = [name for name in differing if name not in names]
-    print(f"metal def: {len(differing)} nets differ from the base, {len(unexpected)} of them not touched by the stage")
-    for name in unexpected[:20]:
-        print(f"  not touched but changed: {name}")
-    if unexpected:
+        handle.write("".join(name + (" moved\n" if name in moved else "\n") for name in differing))
+    print(f"metal def: {len(differing)} nets differ from the base, {len(moved)} of them moved by the router "
+          f"beside the routed ones, {len(clocks)} clock nets")
+    for name in moved:
+        print(f"  moved: {name}")
+    for name in clocks:
+        print(f"  clock net changed: {name}")
+    if clocks:
         sys.exit(1)
 
 

@@ -12,6 +12,18 @@ set fanout_limit 8
 
 read_db $base/6_final.odb
 set block [ord::get_db_block]
+
+# With METAL_ROUTER=incremental the touched nets are routed here, by an incremental route
+# of the whole database, which may also move neighbouring wires; the stage then writes the
+# database itself.
+set incremental [expr {[info exists ::env(METAL_ROUTER)] && $::env(METAL_ROUTER) eq "incremental"}]
+if {$incremental} {
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+    global_route -start_incremental
+}
 set db [ord::get_db]
 
 proc plain {name} { string map {\\ ""} $name }
@@ -263,3 +275,14 @@ foreach name [lsort [dict keys $touched]] { puts $report $name }
 close $report
 puts "metal: [llength $used] spare cells used, [dict size $touched] nets touched, $unrouted wires taken out, $emptied emptied tie nets removed"
 write_def $results/metal_edit.def
+if {$incremental} {
+    global_route -end_incremental
+    detailed_route -output_drc $results/metal_route_drc.rpt -droute_end_iter 64 -verbose 1
+    if {[file size $results/metal_route_drc.rpt] > 0} {
+        utl::error MTL 12 "the router left violations, see $results/metal_route_drc.rpt"
+    }
+    check_antennas -report_file $results/metal_antenna.rpt
+    write_db $results/6_1_fill.odb
+    write_def $results/metal_spliced.def
+    puts "metal: routed by an incremental route of the whole database"
+}
