@@ -10,6 +10,9 @@ METAL_SRC ?= $(PROJECT)/build/metal/src
 METAL_HOME ?= $(PROJECT)/build/metal
 METAL_THREADS ?= 4
 METAL_FREE_UM ?= 0
+METAL_ROUTER ?= incremental
+METAL_ROUTE_ROUNDS ?= 4
+METAL_ROUTE_ITERATIONS ?= 10
 METAL_FLOW = $(METAL_HOME)/flow
 METAL_RESULTS = $(METAL_FLOW)/results/ihp-sg13g2/balcarce_cf/metal
 METAL_CHECKS = $(METAL_HOME)/checks
@@ -24,7 +27,7 @@ METAL_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/conf
 METAL_CHECK_VARIABLES = CHECKS=$(METAL_CHECKS) CHECK_THREADS=$(METAL_THREADS) LAYOUT_DEF=$(METAL_RESULTS)/final.def
 METAL_LAYOUT_SCRIPTS = $(addprefix $(PROJECT)/scripts/,metal_stage.tcl metal_route.py metal_def.py metal_finish.tcl)
 
-.PHONY: metal-synth metal-db metal-timing metal-insertion metal-checks metal-compare
+.PHONY: metal-held-route metal-compare-selftest metal-synth metal-db metal-timing metal-insertion metal-checks metal-compare
 
 # synthesis of the changed rtl, with the stages for the equivalence check
 $(METAL_SYNTH): $(addprefix $(PROJECT)/,$(METAL_DESIGN_FILES)) | metal-src
@@ -38,23 +41,17 @@ metal-synth: $(METAL_SYNTH)
 $(METAL_RESULTS)/final.def: $(METAL_BASE)/6_final.odb $(METAL_BASE)/final.def $(METAL_LAYOUT_SCRIPTS)
 	rm -rf $(METAL_RESULTS) $(METAL_FLOW)/logs $(METAL_FLOW)/objects $(METAL_FLOW)/reports
 	mkdir -p $(METAL_RESULTS)
-	cd $(METAL_FLOW) && METAL_BASE=$(abspath $(METAL_BASE)) METAL_RESULTS=$(METAL_RESULTS) \
+	cd $(METAL_FLOW) && METAL_BASE=$(abspath $(METAL_BASE)) METAL_RESULTS=$(METAL_RESULTS) METAL_ROUTER=$(METAL_ROUTER) \
 		$(LAYPNR) -threads $(METAL_THREADS) -exit $(PROJECT)/scripts/metal_stage.tcl > $(METAL_FLOW)/metal_stage.log 2>&1 \
 		|| { grep -h 'ERROR\|Error' $(METAL_FLOW)/metal_stage.log | head -n 5; echo "metal stage failed, see $(METAL_FLOW)/metal_stage.log"; exit 1; }
 	grep -h '^metal' $(METAL_FLOW)/metal_stage.log
-	cd $(METAL_FLOW) && METAL_EDIT_DEF=$(METAL_RESULTS)/metal_edit.def METAL_NETS=$(METAL_RESULTS)/metal_nets.txt \
-		METAL_ROUTED_DEF=$(METAL_RESULTS)/metal_routed.def METAL_ROUTED_NETS=$(METAL_RESULTS)/metal_routed_nets.txt \
-		METAL_FREE_UM=$(METAL_FREE_UM) METAL_THREADS=$(METAL_THREADS) \
-		$(OPENROAD) -python -no_splash -exit $(PROJECT)/scripts/metal_route.py > $(METAL_FLOW)/metal_route.log 2>&1 \
-		|| { tail -n 8 $(METAL_FLOW)/metal_route.log; echo "metal route failed, see $(METAL_FLOW)/metal_route.log"; exit 1; }
-	grep -h '^metal route\|Number of violations = ' $(METAL_FLOW)/metal_route.log | tail -n 3
-	test ! -s $(METAL_RESULTS)/metal_route_drc.rpt || { echo "metal route: the router left violations, see $(METAL_RESULTS)/metal_route_drc.rpt"; exit 1; }
-	python3 $(PROJECT)/scripts/metal_def.py splice $(METAL_RESULTS)/metal_edit.def $(METAL_RESULTS)/metal_routed.def \
-		$(METAL_RESULTS)/metal_routed_nets.txt $(METAL_RESULTS)/metal_spliced.def
-	cd $(METAL_FLOW) && METAL_RESULTS=$(METAL_RESULTS) $(LAYPNR) -threads $(METAL_THREADS) -exit \
-		$(PROJECT)/scripts/metal_finish.tcl > $(METAL_FLOW)/metal_finish.log 2>&1 \
-		|| { grep -h 'ERROR\|Error' $(METAL_FLOW)/metal_finish.log | head -n 5; echo "metal finish failed, see $(METAL_FLOW)/metal_finish.log"; exit 1; }
-	grep -h '^metal antenna' $(METAL_FLOW)/metal_finish.log
+	if [ "$(METAL_ROUTER)" = incremental ]; then \
+		cp $(METAL_RESULTS)/metal_nets.txt $(METAL_RESULTS)/metal_routed_nets.txt; \
+	else \
+		$(MAKE) -C $(PROJECT) METAL_BASE=$(METAL_BASE) METAL_HOME=$(METAL_HOME) \
+			METAL_THREADS=$(METAL_THREADS) METAL_FREE_UM=$(METAL_FREE_UM) METAL_ROUTE_ROUNDS=$(METAL_ROUTE_ROUNDS) \
+			METAL_ROUTE_ITERATIONS=$(METAL_ROUTE_ITERATIONS) metal-held-route || exit 1; \
+	fi
 	cp $(METAL_BASE)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
 	$(METAL_ORFS) do-6_report do-gds > $(METAL_FLOW)/final_report.log 2>&1 \
 		|| { tail -n 20 $(METAL_FLOW)/final_report.log; exit 1; }
@@ -71,6 +68,19 @@ metal-db: $(METAL_RESULTS)/final.def
 metal-compare: $(METAL_RESULTS)/final.def
 	python3 $(PROJECT)/scripts/metal_def.py compare $(METAL_RESULTS)/base.def $(METAL_RESULTS)/final.def \
 		$(METAL_RESULTS)/metal_routed_nets.txt $(METAL_RESULTS)/metal_rerouted.txt
+
+# the comparison must fail on a copy of the changed layout with one clock wire moved by a track
+metal-compare-selftest: $(METAL_RESULTS)/final.def
+	mkdir -p $(METAL_HOME)/selftest
+	awk '/^NETS/ { inside = 1 } /^END NETS/ { inside = 0 } \
+		inside && /USE CLOCK/ && !done { clock = 1 } \
+		inside && clock && !done && /ROUTED/ { sub(/\( [0-9]+ /, "( 1 "); done = 1 } { print }' \
+		$(METAL_RESULTS)/final.def > $(METAL_HOME)/selftest/clock_moved.def
+	python3 $(PROJECT)/scripts/metal_def.py compare $(METAL_RESULTS)/base.def $(METAL_HOME)/selftest/clock_moved.def \
+		$(METAL_RESULTS)/metal_routed_nets.txt $(METAL_HOME)/selftest/rerouted.txt > $(METAL_HOME)/selftest/compare.log 2>&1; \
+		status=$$?; grep -h 'clock net changed' $(METAL_HOME)/selftest/compare.log; \
+		if [ $$status -eq 0 ]; then echo "metal compare selftest: the comparison passed a moved clock wire"; exit 1; fi
+	@echo "metal compare selftest: the comparison failed as it must"
 
 # insertion at both corners, the clock wires being held by the stage
 metal-insertion: $(METAL_RESULTS)/final.def
@@ -99,3 +109,28 @@ metal-checks: $(METAL_RESULTS)/final.def | metal-src
 		DESIGN_FILES="$(METAL_SOURCE_FILES)" reset-x
 	$(MAKE) -f $(PROJECT)/tools/tools.mk $(METAL_CHECK_VARIABLES) scan-flush
 	$(MAKE) -f $(PROJECT)/tools/tools.mk $(METAL_CHECK_VARIABLES) DESIGN_FILES="$(METAL_DESIGN_FILES)" equiv
+
+# the touched nets routed with the other nets held, in rounds, spliced back and read in
+metal-held-route:
+	rm -f $(METAL_RESULTS)/metal_free_nets.txt
+	for round in $$(seq 1 $(METAL_ROUTE_ROUNDS)); do \
+		cd $(METAL_FLOW) && METAL_EDIT_DEF=$(METAL_RESULTS)/metal_edit.def METAL_NETS=$(METAL_RESULTS)/metal_nets.txt \
+			METAL_ROUTED_DEF=$(METAL_RESULTS)/metal_routed.def METAL_ROUTED_NETS=$(METAL_RESULTS)/metal_routed_nets.txt \
+			METAL_FREE_NETS=$(METAL_RESULTS)/metal_free_nets.txt METAL_NEXT_FREE=$(METAL_RESULTS)/metal_next_free.txt \
+			METAL_FREE_UM=$(METAL_FREE_UM) METAL_THREADS=$(METAL_THREADS) METAL_ROUTE_ITERATIONS=$(METAL_ROUTE_ITERATIONS) \
+			METAL_LOG=$(METAL_FLOW)/metal_route_$$round.log \
+			$(OPENROAD) -python -no_splash -exit $(PROJECT)/scripts/metal_route.py > $(METAL_FLOW)/metal_route_$$round.log 2>&1; \
+		status=$$?; \
+		grep -h '^metal route\|Number of violations = ' $(METAL_FLOW)/metal_route_$$round.log | tail -n 4 | sed "s/^/round $$round: /"; \
+		if [ $$status -eq 0 ]; then break; fi; \
+		if [ $$status -ne 3 ] || [ $$round -eq $(METAL_ROUTE_ROUNDS) ]; then \
+			echo "metal route failed in round $$round, see $(METAL_FLOW)/metal_route_$$round.log"; exit 1; fi; \
+		cat $(METAL_RESULTS)/metal_next_free.txt >> $(METAL_RESULTS)/metal_free_nets.txt; \
+	done
+	test ! -s $(METAL_RESULTS)/metal_route_drc.rpt || { echo "metal route: the router left violations, see $(METAL_RESULTS)/metal_route_drc.rpt"; exit 1; }
+	python3 $(PROJECT)/scripts/metal_def.py splice $(METAL_RESULTS)/metal_edit.def $(METAL_RESULTS)/metal_routed.def \
+		$(METAL_RESULTS)/metal_routed_nets.txt $(METAL_RESULTS)/metal_spliced.def
+	cd $(METAL_FLOW) && METAL_RESULTS=$(METAL_RESULTS) $(LAYPNR) -threads $(METAL_THREADS) -exit \
+		$(PROJECT)/scripts/metal_finish.tcl > $(METAL_FLOW)/metal_finish.log 2>&1 \
+		|| { grep -h 'ERROR\|Error' $(METAL_FLOW)/metal_finish.log | head -n 5; echo "metal finish failed, see $(METAL_FLOW)/metal_finish.log"; exit 1; }
+	grep -h '^metal antenna' $(METAL_FLOW)/metal_finish.log
