@@ -48,7 +48,8 @@ ci: model-test bench place early check-floorplan route checks layout-check
 
 # complete sign-off, outside ci
 # The three revisions are built first: the base to GDS, the engineering change and the
-# metal-only change on the base's routed database, and the hand-off views of each. The
+# metal-only change on the base's routed database, and the hand-off views of each, with
+# their timing models read back at a small top. The
 # sign-off command and the project's own scripts then run on the three side by side, with
 # the cores shared between them, and the target fails if any of them failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -56,12 +57,12 @@ SIGNOFF_CORES ?= 5
 SIGNOFF_JOBS ?= 3
 SIGNOFF_ARGS ?=
 METAL_CONFIG ?= signoff/balcarce_cf_metal.toml
-ECO_VIEWS = $(MAKE) views VIEWS_RUN=build/eco/flow VIEWS_REV=balcarce_cf_eco
-METAL_VIEWS = $(MAKE) views VIEWS_RUN=build/metal/flow VIEWS_REV=balcarce_cf_metal
+ECO_VIEWS = $(MAKE) views views-readback VIEWS_RUN=build/eco/flow VIEWS_REV=balcarce_cf_eco
+METAL_VIEWS = $(MAKE) views views-readback VIEWS_RUN=build/metal/flow VIEWS_REV=balcarce_cf_metal
 signoff:
 	$(MAKE) route
 	status=0; \
-	$(MAKE) views || status=1; \
+	$(MAKE) views views-readback || status=1; \
 	$(MAKE) eco-db || status=1; \
 	$(MAKE) metal-db metal-synth || status=1; \
 	$(ECO_VIEWS) || status=1; \
