@@ -55,9 +55,11 @@ others.
      - test controller
 
 The position of every pin is listed in ``scripts/pin_order.csv``, which is
-generated from the routed database of the base revision. Both revisions keep
-that pin order, and the views build of either revision stops if its pins differ
-from the file.
+generated from the routed database of the base revision. All three revisions
+keep that pin order, and the views build of any revision stops if its pins
+differ from the file. In release 1.1 the base's layout carries spare cells, and
+its pins lie 31 to 65 um from their release 1.0 positions along the same edges,
+in the same order.
 
 Power
 =====
@@ -204,7 +206,7 @@ operation.
 Revisions
 =========
 
-Two revisions are delivered, each with its own views and sign-off results.
+Three revisions are delivered, each with its own views and sign-off results.
 The base revision ships without the rounding change, because the coefficient
 table retuned for rounded bins still awaits the customer's clinical approval.
 
@@ -230,6 +232,16 @@ added or moved. The outline, pins, pin order, power grid, macros and clock tree
 are unchanged, so the two revisions fit the same place on the chip with the same
 connections. Software tells them apart by writing ``VEL_ROUND`` and reading it
 back, and with the bit set it loads the coefficient table made for rounded bins.
+
+The metal-only revision ``balcarce_cf_metal`` differs from the base in metal and
+via shapes alone: every cell, fill included, keeps its master and place. It holds
+``COUNT.DROPPED`` at 0xFFFF until a core reset, sets ``STATUS.SIDEBAND_ERROR``
+while the APB side's copy of the count is 0xFFFF, and reads version 0x02 in
+``ID`` (0x4346_0204 with four lanes), as the interface specification's section
+Metal-only revision states. Software tells it from the base by ``ID``. It fits the
+same place as the base, with the same pins, grid and clock tree; no clock wire of
+the base moved. Its base layers are those of the base revision of release 1.1,
+so a chip built with that base can take it as a change of the metal masks.
 
 Hand-off views
 ==============
@@ -372,11 +384,13 @@ report section is missing, a value does not parse, a top port reaches no pin of 
 model, or the runs time different sets of ports. Every group is timed on every port in
 all three runs except ``apb_paddr[1:0]``, which reach no register.
 
-The figures below come from the base revision built at commit 5cc69c8 (``make route``,
-``make views``, ``make views-readback``). The mean arrival of ``clk`` was 2.378 ns at the
-slow corner and 1.025 ns at the fast one, and that of ``pclk`` 0.865 and 0.384 ns. The
-engineering-change revision, built on that layout by ``make eco-db``, gave every
-difference within 0.009 ns of these.
+The figures below come from the base revision of release 1.1, the layout signed off
+in run r09 (``make views``, ``make views-readback``). The mean arrival of ``clk`` was
+2.350 ns at the slow corner and 1.003 ns at the fast one, and that of ``pclk`` 0.970 and
+0.422 ns. The engineering-change revision gave every difference within 0.022 ns of
+these, and the metal-only revision {METAL_READBACK}. On release 1.0's layout (commit
+5cc69c8) the same read-back gave differences within 0.01 ns of these on the stream and
+scan ports, and up to 0.07 ns on the APB inputs.
 
 .. list-table:: Top minus block, and in parentheses top minus flat (ns)
    :header-rows: 1
@@ -388,49 +402,49 @@ difference within 0.009 ns of these.
      - fast setup
      - fast hold
    * - ``iq_`` inputs
-     - +0.119 (0.000)
-     - +0.118 (-0.001)
-     - +0.034 (+0.001)
-     - +0.066 (-0.001)
-   * - ``iq_ready``
-     - +0.080 (-0.010)
-     - +0.089 (0.000)
-     - +0.051 (-0.004)
-     - +0.023 (+0.002)
-   * - ``pwr_ready``
-     - +0.118 (-0.001)
      - +0.119 (+0.001)
-     - +0.033 (-0.001)
-     - +0.067 (0.000)
+     - +0.117 (-0.001)
+     - +0.032 (+0.001)
+     - +0.067 (-0.001)
+   * - ``iq_ready``
+     - +0.079 (-0.009)
+     - +0.087 (0.000)
+     - +0.053 (-0.002)
+     - +0.019 (+0.001)
+   * - ``pwr_ready``
+     - +0.117 (-0.001)
+     - +0.118 (+0.001)
+     - +0.030 (-0.001)
+     - +0.068 (0.000)
    * - ``pwr_`` outputs
-     - +0.037 (-0.009)
-     - +0.049 (+0.003)
-     - +0.034 (-0.003)
-     - +0.006 (+0.002)
+     - +0.009 (-0.009)
+     - +0.018 (0.000)
+     - +0.025 (-0.003)
+     - -0.009 (+0.001)
    * - ``apb_`` inputs
-     - -0.026 (-0.069)
-     - +0.081 (+0.037)
-     - -0.009 (-0.029)
-     - +0.036 (+0.017)
+     - +0.051 (+0.003)
+     - +0.066 (+0.018)
+     - +0.024 (-0.001)
+     - +0.027 (+0.009)
    * - ``apb_`` outputs
-     - -0.027 (-0.008)
-     - -0.003 (+0.006)
-     - -0.014 (-0.005)
-     - +0.001 (+0.005)
+     - -0.026 (-0.006)
+     - -0.016 (+0.003)
+     - -0.014 (-0.003)
+     - -0.008 (+0.002)
    * - ``scan_in``
-     - +0.119 (0.000)
-     - +0.118 (-0.001)
-     - +0.035 (+0.001)
-     - +0.066 (-0.001)
+     - +0.116 (-0.001)
+     - +0.116 (-0.002)
+     - +0.030 (-0.001)
+     - +0.063 (+0.006)
    * - ``scan_out``
-     - +0.038 (-0.009)
-     - +0.073 (+0.002)
-     - +0.035 (-0.002)
-     - +0.015 (+0.001)
+     - +0.014 (-0.004)
+     - +0.062 (+0.003)
+     - +0.025 (-0.002)
+     - -0.009 (+0.001)
 
-The block's own slack at the slow corner was 0.334 ns in setup (``pwr_ready``) and 0.278
-ns in hold (``scan_in``) at the worst, and at the fast corner 0.058 ns in hold
-(``scan_in``). No group fails at the top.
+The block's own slack at the slow corner was 0.071 ns in setup (``pwr_ready``) and 0.277
+ns in hold (``scan_in``) at the worst, and at the fast corner 0.084 ns in hold (``iq_``
+inputs). No group fails at the top.
 
 The constraints account for most of the difference. The view's SDC counts each port delay
 from one register clock pin, and the timer takes that pin's arrival with the derate:
@@ -445,7 +459,8 @@ in setup and 0.067 ns in hold there. On the APB outputs the credit is larger tha
 derate, and the block times them up to 0.019 ns looser than the budgets.
 
 The model itself agrees with the layout within 0.010 ns on the stream and scan ports. On
-the APB inputs the top is short in setup and long in hold. Most APB inputs run 0.5 to
+the APB inputs the top is long in hold (and on release 1.0's layout also short in
+setup). Most APB inputs run 0.5 to
 1.6 mm of wire from the pin to their input buffer, and the model gives that wire as a
 lumped pin capacitance of up to 0.36 pF. The chip's driver is slower into the lumped load
 than into the real wire (0.183 against 0.133 ns on ``apb_pwdata[19]`` at the slow corner),
@@ -455,10 +470,12 @@ top minus flat comes from the model and not from the timer.
 
 Weaknesses of the models and notes found by the read-back:
 
-- The hold of the APB inputs is optimistic at the top by up to 0.037 ns at the slow
-  corner and 0.017 ns at the fast one, because of the lumped pin capacitance. Chip-level
+- The hold of the APB inputs is optimistic at the top by up to 0.018 ns at the slow
+  corner and 0.009 ns at the fast one in release 1.1 (0.037 and 0.017 ns on release
+  1.0's layout), because of the lumped pin capacitance. Chip-level
   timing of these ports with the model must keep that margin, or use the block's netlist
-  and SPEF. With the figures above their hold slack at the top is 0.960 ns.
+  and SPEF. With the figures of release 1.1 their hold slack at the top is 0.497 ns at the fast
+  corner.
 - These notes do not say that the block's own port timing derates the reference arrival
   and credits the shared clock path. The block is therefore timed 0.119 ns tighter than
   the budgets on every ``clk`` input at the slow corner (0.034 to 0.067 ns at the fast
