@@ -94,18 +94,23 @@ proc register {base} {
     return [lindex $found 0]
 }
 
-# nets of a buffered signal, from its register through buffers only
+# nets of a buffered signal that carry it in its own polarity, from its register through
+# buffers and inverters
 proc buffer_tree {register} {
     set nets {}
-    set queue [list [[$register findITerm Q] getNet]]
+    set queue [list [[$register findITerm Q] getNet] 0]
     while {[llength $queue]} {
-        set queue [lassign $queue net]
-        lappend nets $net
+        set queue [lassign $queue net inverted]
+        if {!$inverted} { lappend nets $net }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-            lappend queue [[$inst findITerm X] getNet]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend queue [[$inst findITerm X] getNet] $inverted
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend queue [[$inst findITerm Y] getNet] [expr {!$inverted}]
+            }
         }
     }
     return $nets

@@ -38,3 +38,20 @@ set die [$block getDieArea]
 set margin 40
 save_image -width 1400 -area [list [expr {-$margin}] [expr {-$margin}] \
     [expr {double([$die xMax]) / $dbu + $margin}] [expr {double([$die yMax]) / $dbu + $margin}]] $::env(PICTURE)
+
+# close-up of the spares that a change took
+if {[llength $used]} {
+    set xs {}
+    set ys {}
+    foreach name $used {
+        set box [[$block findInst $name] getBBox]
+        lappend xs [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
+        lappend ys [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+    }
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    save_image -width 1200 -area [list [expr {[tcl::mathfunc::min {*}$xs] - 20}] [expr {[tcl::mathfunc::min {*}$ys] - 20}] \
+        [expr {[tcl::mathfunc::max {*}$xs] + 20}] [expr {[tcl::mathfunc::max {*}$ys] + 20}]] \
+        [file rootname $::env(PICTURE)]_close.png
+}
