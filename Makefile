@@ -50,11 +50,12 @@ ci: model-test bench place early check-floorplan route checks layout-check
 # The three revisions are built first: the base to GDS, the engineering change and the
 # metal-only change on the base's routed database, and the hand-off views of each, with
 # their timing models read back at a small top. The
-# sign-off command and the project's own scripts then run on the three side by side, with
-# the cores shared between them, and the target fails if any of them failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_CORES ?= 5
-SIGNOFF_JOBS ?= 3
+# sign-off command and the project's own scripts then run on the revisions side by side,
+# two at a time with the cores shared between them, and the target fails if any of them
+# failed. Each sign-off run holds up to about 13 GB and its DRC another 10, so three at
+# once can exhaust 48 GB. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_CORES ?= 7
+SIGNOFF_JOBS ?= 2
 SIGNOFF_ARGS ?=
 METAL_CONFIG ?= signoff/balcarce_cf_metal.toml
 ECO_VIEWS = $(MAKE) views views-readback VIEWS_RUN=build/eco/flow VIEWS_REV=balcarce_cf_eco

@@ -388,7 +388,7 @@ The figures below come from the base revision of release 1.1, the layout signed 
 in run r09 (``make views``, ``make views-readback``). The mean arrival of ``clk`` was
 2.350 ns at the slow corner and 1.003 ns at the fast one, and that of ``pclk`` 0.970 and
 0.422 ns. The engineering-change revision gave every difference within 0.022 ns of
-these, and the metal-only revision {METAL_READBACK}. On release 1.0's layout (commit
+these, and the metal-only revision within 0.035 ns. On release 1.0's layout (commit
 5cc69c8) the same read-back gave differences within 0.01 ns of these on the stream and
 scan ports, and up to 0.07 ns on the APB inputs.
 

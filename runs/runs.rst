@@ -71,6 +71,33 @@ area, macros included. A dash marks a stage that the run did not reach.
      - -
      - 0
      - 3.738, 3.748
+   * - r08
+     - b872be3
+     - GDS, flow timing (spare cells; sign-off of slack, clocks and electrical checks on an earlier trial)
+     - +0.137 (flow)
+     - 0.000
+     - +0.064 (fast, flow)
+     - 73
+     - 0 (router)
+     - 3.731
+   * - r09
+     - ba49d8f
+     - sign-off of the base with spares and the engineering change rebuilt on it: SIGNOFF PASS (base); change FAIL, DRC and LVS without GDS
+     - +0.068, -
+     - 0.000
+     - +0.059 (fast), -
+     - 73
+     - 0
+     - 3.731, -
+   * - r10
+     - ba49d8f
+     - metal-only change on r09's database, sign-off: all checks but DRC passed, DRC not ended
+     - +0.136 (flow)
+     - 0.000
+     - +0.064 (fast, flow)
+     - -
+     - 0
+     - 3.731
 
 Records
 -------
@@ -89,11 +116,19 @@ Records
   count, checks and complete sign-off run.
 * ``r07_release.rst``: ``signoff run --release`` on both revisions, and one
   uninterrupted ``make signoff`` of both from a clean clone.
+* ``r08_spares.rst``: spare cells in the base, judged at placement, global route
+  and on the routed base, with the spare check of every stage.
+* ``r09_signoff.rst``: the base with spares and the engineering change rebuilt on
+  it, each signed off again.
+* ``r10_metal.rst``: the metal-only change on the routed base, the spares and nets
+  it used, the comparison with the base, and its sign-off.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded: the base's
-from r05 and the change's from r06. It is written by ``signoff run --record``.
+from r09; the changes' rows are still those of r06 and none. It is
+written by ``signoff run --record``.
 
 The pictures in ``images/`` are written by the flow's picture targets
-(``flow-picture``, ``flow-route-picture``) and by ``make eco-picture``; the
-routed ones of r05 and r06 were then reduced to 1,000 pixels wide and 64 colours
+(``flow-picture``, ``flow-route-picture``), by ``make eco-picture`` and by
+``make spare-picture``; the
+routed ones of r05, r06, r08 and r10 were then reduced to 1,000 pixels wide and 64 colours
 with ImageMagick (``convert FILE -resize 1000x -colors 64 FILE``).

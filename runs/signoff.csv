@@ -1,32 +1,32 @@
 name,figure,value
 balcarce_cf,bench_lane_cycles_per_pixel,16
-balcarce_cf,cell_area_um2,1.96453e+06
+balcarce_cf,cell_area_um2,1.97404e+06
 balcarce_cf,core_area_um2,6.03357e+06
 balcarce_cf,die_area_um2,6.24929e+06
 balcarce_cf,die_aspect,1.29122
-balcarce_cf,excepted_endpoints,1204
+balcarce_cf,excepted_endpoints,1200
 balcarce_cf,exceptions,14
-balcarce_cf,hold_slack_ns,0.059707
+balcarce_cf,hold_slack_ns,0.058991
 balcarce_cf,max_delays_ns,7.8
 balcarce_cf,period_ns,7.8125
-balcarce_cf,power_mw,100.003
-balcarce_cf,setup_slack_ns,0.141079
-balcarce_cf,synth_cells,124170
-balcarce_cf,timed_endpoints,48848
-balcarce_cf,wire_length_um,7.19918e+06
+balcarce_cf,power_mw,100.051
+balcarce_cf,setup_slack_ns,0.067926
+balcarce_cf,synth_cells,123711
+balcarce_cf,timed_endpoints,49014
+balcarce_cf,wire_length_um,7.26595e+06
 balcarce_cf_eco,bench_lane_cycles_per_pixel,16
-balcarce_cf_eco,cell_area_um2,1.96553e+06
+balcarce_cf_eco,cell_area_um2,1.97502e+06
 balcarce_cf_eco,core_area_um2,6.03357e+06
 balcarce_cf_eco,die_area_um2,6.24929e+06
 balcarce_cf_eco,die_aspect,1.29122
-balcarce_cf_eco,eco_cells,51
-balcarce_cf_eco,excepted_endpoints,1208
+balcarce_cf_eco,eco_cells,49
+balcarce_cf_eco,excepted_endpoints,1204
 balcarce_cf_eco,exceptions,14
-balcarce_cf_eco,hold_slack_ns,0.059748
+balcarce_cf_eco,hold_slack_ns,0.058981
 balcarce_cf_eco,max_delays_ns,7.8
 balcarce_cf_eco,period_ns,7.8125
-balcarce_cf_eco,power_mw,100.045
-balcarce_cf_eco,setup_slack_ns,0.140219
-balcarce_cf_eco,synth_cells,124314
-balcarce_cf_eco,timed_endpoints,48884
-balcarce_cf_eco,wire_length_um,7.20721e+06
+balcarce_cf_eco,power_mw,100.091
+balcarce_cf_eco,setup_slack_ns,0.067923
+balcarce_cf_eco,synth_cells,123716
+balcarce_cf_eco,timed_endpoints,49050
+balcarce_cf_eco,wire_length_um,7.27244e+06

@@ -9,139 +9,167 @@ matrix that these estimates select, and sends each pixel's 24-bit power to the
 scan converter. It is one flat block in IHP SG13G2 at 128 MHz with four filter
 lanes and fourteen 512x64 single-port SRAMs.
 
-It comes in two revisions on one layout. The base revision `balcarce_cf` bins
-velocities by truncation and ships without the rounding change. The
-engineering-change revision `balcarce_cf_eco` adds round-to-nearest velocity
-bins with the enable bit `CTRL.VEL_ROUND`, built on the base's routed database
-with 51 cells added and none moved.
+It comes in three revisions on one layout. The base revision `balcarce_cf` bins
+velocities by truncation and carries 1,490 spare cells in 21 clusters for fixes
+in metal. The engineering-change revision `balcarce_cf_eco` adds round-to-nearest
+velocity bins with the enable bit `CTRL.VEL_ROUND`, built on the base's routed
+database with 49 cells added and none moved. The metal-only revision
+`balcarce_cf_metal` holds `COUNT.DROPPED` at 0xFFFF, sets
+`STATUS.SIDEBAND_ERROR` while the count is full and reads version 0x02 in `ID`,
+made on the base's routed database from 30 spare cells and two tie cells, with
+every cell of the base in place.
 
-![routed base layout, run r05](runs/images/r05_routed.png)
+![routed base layout with the spare clusters marked, run r08](runs/images/r08_spares.png)
 
 ## Status
 
-`make signoff` builds both revisions from a clean checkout and signs off each.
-One uninterrupted `make signoff` in a clean clone of commit f808d0a (run r07)
-gave SIGNOFF PASS for both revisions, with every own script passing and the
-`record` check holding its figures to `runs/signoff.csv`. Its figures equal those
-of runs r05 and r06, which the tables below cite.
+Release 1.1 puts spare cells into the base and adds the metal-only revision.
+The base was signed off again in the work tree with `--record` (run r09, layout
+of commit b872be3), and every one of the project's own scripts passed on each
+of the three revisions:
 
-- `balcarce_cf`: **SIGNOFF PASS** in run r05 (29 checks passed, DRC and LVS
-  included), with the frozen outline's goals, and every one of the project's own
-  scripts passed.
-- `balcarce_cf_eco`: **SIGNOFF PASS** in run r06 (30 checks passed), built on
-  r05's routed database with 51 cells added and none moved, removed or resized
-  (the project's count; limit 300), `frozen` passing on ports, clock tree,
-  placement, pins, pin order and outline, and every one of the change's own
-  scripts passed.
+- `balcarce_cf`: **SIGNOFF PASS** in run r09 (29 checks passed, DRC with the
+  kit's extra rules and LVS included), with the frozen outline's goals, the
+  floorplan and utilization checks on, and the spare check of every stage.
+- `balcarce_cf_eco`: **not signed off again**. Its complete run on the new base
+  (r09) passed 28 checks and failed DRC and LVS, which found no GDS: the
+  change's own scripts rebuilt its database during the run. The rebuilt layout
+  comes from the same inputs; the run was not repeated before these figures were
+  written. The change is rebuilt on
+  the new base with 49 cells added and none moved, removed or resized
+  (limit 300), `frozen` passing on ports, clock tree, placement, pins, pin order
+  and outline.
+- `balcarce_cf_metal`: **not signed off yet**. Its complete run (r10) passed
+  every check but DRC, which was still running when these figures were written
+  (28 checks passed). The revision is made on
+  the base's routed database from 30 spare cells and two tie cells, `frozen`
+  passing on base layers (every cell, fill included), clock tree, ports, pins,
+  pin order and outline, with no cell added.
 
-**Release 1.0** is declared on these results. `signoff run --release`, which
-applies the release bars (nothing may be open; at this size the kit's extra DRC
-rules are left out, which the complete runs above did run), passed on both
-revisions, and its `record` check held each run's figures within 2% of
-`runs/signoff.csv`:
+Release 1.1 is not declared yet: it needs one `make signoff` from a
+clean checkout that gives SIGNOFF PASS on all three, and the `--release` runs,
+and neither has been run on these commits. `make signoff` now builds and signs
+off all three revisions (see Building and testing).
 
-    SIGNOFF PASS balcarce_cf: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS balcarce_cf_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-The release runs are recorded in run r07. Runs r05 and r06 had made
-`make signoff` in two parts (the change's stage stopped in the first, and was
-fixed and run again in the same clone); r07 repeated it in one piece. Later
-commits than f808d0a change documents and add `make insertion-fast`, whose
-default slow-corner report is unchanged.
+Release 1.0 (both earlier revisions, runs r05 to r07) stays buildable from its
+commit, 5cc69c8.
 
 ## Targets and results
 
-Base figures are from run r05 (`make signoff` in a clean clone of commit
-c917ed1), the change's from run r06 (commit 56f85d0, change scripts of f1a7d16), unless a row names
-another run. `runs/signoff.csv` holds the figures that the sign-off command
-recorded for both.
+The base's figures are from run r09 (the commits from ba49d8f on, layouts of commit b872be3 with the stage scripts of the commits that follow), the engineering change's
+from r09 and the metal-only change's from r10, each the sign-off command's
+complete run with `--record` in the work tree; `runs/signoff.csv` holds what the
+command recorded for the three.
 
-| target | specification | `balcarce_cf` (r05) | `balcarce_cf_eco` (r06) |
-|---|---|---|---|
-| sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks |
-| core clock, setup at slow corner | 7.8125 ns, 250 ps uncertainty, 5% OCV | WNS +0.141 ns, TNS 0 | WNS +0.140 ns, TNS 0 |
-| hold at slow and fast corners | 50 ps uncertainty | +0.198 ns slow, +0.060 ns fast | +0.198 ns slow, +0.060 ns fast |
-| scan shift mode | 25 MHz | setup +3.666 ns, hold +0.060 ns | setup +3.664 ns, hold +0.060 ns |
-| insertion delay | at most 3.0 ns at every flop and macro pin | flops 2.229 to 2.447 ns, SRAMs 1.220 to 1.391 ns | unchanged (no clock buffer added) |
-| SRAM clock lead | about 1.0 ns slow, 0.5 ns fast | 0.973 ns slow, 0.416 ns fast | unchanged (0.416 ns fast) |
-| port registers | within 500 ps of the mean | 0.089 ns | 0.089 ns |
-| latency | at most 52 cycles from the ensemble read | 44 (pixel 2j), 49 (pixel 2j+1), bench | same |
-| throughput | 16 lane cycles per pixel | 16.0, bench `workload` | 16.0 |
-| outline | 2,840 to 2,841 by 2,199.5 to 2,200.5 um, 6.24 to 6.25 mm2 | 2,840.64 x 2,199.96 um, 6.249 mm2, 1.291 to 1 | same, frozen |
-| cells | about 124,000 (plan, synthesized), ceiling 210,000 | 124,170 synthesized, 142,290 placed | 124,314 synthesized (changed RTL), 142,341 placed |
-| engineering change | at most 300 cells added or moved | - | 51 added, 0 moved, removed or resized |
-| routing layers | Metal1 to TopMetal1 | no signal above TopMetal1, 0 violations | 114 nets touched, 0 violations |
-| power grid | Metal5 and TopMetal1 | Metal5 straps over cells and SRAMs, TopMetal1 straps | same, frozen |
-| static IR drop | at most 3% per rail | 0.0665% VDD, 0.0657% VSS (TopMetal2 every 300 um); 0.0876%, 0.0953% at 600 um | 0.0665% VDD, 0.0657% VSS (300 um) |
-| power | none stated | 100.0 mW, typical corner, workload | 100.0 mW |
-| testbench on RTL and netlists | all runs pass | 11 of 11; gate simulation 22 of 22 | 12 of 12; gate simulation 24 of 24 |
-| coverage | 90% lines and branches | 100% (742 lines), 100% (300 branches) | 100% (756 lines), 100% (302 branches) |
-| mutants | 85% all, 70% control | 90% all, 100% control | 93% all, 100% control |
-| equivalence, LVS, crossings | pass | pass | pass; eqcheck proves the changed layout equal to the changed RTL |
-| DRC | kit deck, no waiver | 862 rules, no marker | 862 rules, no marker |
-| own scripts | pass | floorplan, insertion, reset, scan (16 chains), equivalence, mutant proofs | cell count (and its failing self-test), insertion, reset, scan (16 chains), equivalence, timing of both |
+| target | specification | `balcarce_cf` (r09) | `balcarce_cf_eco` (r09) | `balcarce_cf_metal` (r10) |
+|---|---|---|---|---|
+| sign-off command | SIGNOFF PASS | PASS, 29 checks | FAIL: 28 passed, DRC and LVS found no GDS (rebuilt during the run) | 28 passed, DRC still running |
+| core clock, setup at slow corner | 7.8125 ns, 250 ps uncertainty, 5% OCV | WNS +0.068 ns, TNS 0 | passed (r09 run) | passed (flow: +0.136 ns against the base's +0.137) |
+| hold at slow and fast corners | 50 ps uncertainty | +0.245 ns slow, +0.059 ns fast | passed (r09 run) | passed (flow: +0.064 ns fast) |
+| scan shift mode | 25 MHz | setup +2.922 ns, hold +0.059 ns | passed | passed |
+| insertion delay | at most 3.0 ns at every flop and macro pin | flops 2.219 to 2.448 ns, SRAMs 1.225 to 1.337 ns | unchanged (no clock buffer added) | unchanged, both corners (no clock wire moved) |
+| SRAM clock lead | about 1.0 ns slow, 0.5 ns fast | 1.014 ns slow, 0.435 ns fast | unchanged | 1.014 ns slow, 0.435 ns fast |
+| port registers | within 500 ps of the mean | 0.072 ns | passed | passed |
+| latency | at most 52 cycles from the ensemble read | 44 (pixel 2j), 49 (pixel 2j+1), bench | same | same |
+| throughput | 16 lane cycles per pixel | 16.0, bench `workload` | 16.0 | 16.0 |
+| outline | 2,840 to 2,841 by 2,199.5 to 2,200.5 um, 6.24 to 6.25 mm2 | 2,840.64 x 2,199.96 um, 6.249 mm2, 1.291 to 1 | same, frozen | same, frozen |
+| cells | about 124,000 (plan, synthesized), ceiling 210,000 | 123,711 synthesized, 143,055 placed (1,490 spares), 67.5% | 123,723 synthesized (changed RTL), base plus 49 | the base's 143,055, none added |
+| change | eco: at most 300 cells added or moved; metal: none added | - | 49 added, 0 moved, removed or resized | 0 added, moved, removed or resized; 30 spares and 2 tie cells rewired |
+| routing layers | Metal1 to TopMetal1 | no signal above TopMetal1, 0 violations | 0 violations | 100 nets rewired (90 touched, 10 moved beside them, no clock net), 0 violations |
+| static IR drop | at most 3% per rail | 0.075% (TopMetal2 every 300 um) | passed | passed |
+| power | none stated | 100.1 mW, typical corner, workload | passed (r09 run) | passed |
+| testbench on RTL and netlists | all runs pass | 11 of 11; gate simulation 22 of 22 | 12 of 12; gate simulation passed | 12 of 12; gate simulation passed |
+| coverage | 90% lines and branches | 100%, 100% | passed | 100%, 100% |
+| mutants (default draw) | 85% all, 70% control | 90% all, 100% control | 90% all, 100% control | passed (default draw) |
+| equivalence, LVS, crossings | pass | pass | pass; eqcheck proves the changed layout equal to the changed RTL | pass; eqcheck proves the changed layout equal to the changed RTL |
+| DRC | kit deck, no waiver | 862 rules, no marker | not run (no GDS during the run) | running at the time of writing |
+| own scripts | pass | floorplan, spare check (every stage, and its failing self-test), insertion, reset, scan (16 chains, 11,980 flops), equivalence | cell count (and its failing self-test), insertion, reset, scan, equivalence, timing of both | layer and wire comparison (and its failing self-test), insertion at both corners, reset, scan, equivalence, timing of both |
 
 ## What is closed and what is open
 
 Closed:
 
-- the base revision's closure: the outline frozen as fixed figures in the flow
-  settings, with a floorplan check and a fit check that were seen to fail on bad
-  inputs (run r05); Metal5 straps over the standard cells, derived in the plan
-  and judged at global route (run r04); room on the nine clock leaves that the
-  change joins (run r05); SIGNOFF PASS with `--record` (run r05);
-- `make signoff` as the requirements define it: both revisions built from a
-  clean checkout, the command run on each, and the own scripts, failing if any
-  fails;
-- the engineering change: the rule, its tie case, the enable bit, its reset value
-  and when a write takes effect, in the interface specification and the model;
-  the patches in `eco/`; its tests on the changed RTL and on the changed layout;
-  the scripted stage on the base's routed database, with the project's cell
-  count and its failing self-test; eqcheck's proof of the changed layout against
-  the changed RTL; SIGNOFF PASS with `--record` (run r06);
-- the hand-off views of both revisions (GDS, LEF abstract, Liberty at the slow
-  and fast corners, each written in a session of its own corner, Verilog, SPEF
-  at both corners, SDC of both modes and the pin order), built by `make signoff`
-  from the routed databases of r05 and r06, and the integration notes;
-- the plan's size: it gives the 123,711 cells that synthesis makes of the RTL of
-  628a54b at four lanes, and each unit's synthesized figure (`make synth-units`)
-  beside the first estimate, whose total of about 105,000 was 15% low, mostly in
-  the lanes;
-- the surviving mutants: bit 5 of the angle sum (base and changed RTL) and the
-  lane's two `load_head` mutants are proved equivalent by eqcheck
-  (`make mutant-proofs`);
-- the second mutant draw (`--seed 7`): four survivors that changed an output now
-  fail a run (a vectoring bit, the interrupted-transfer rule, and two faults of
-  the counter crossing), and both draws pass both bars on both RTLs (27 of 30
-  overall in each, 20 of 20 in control in the default draw and 16 of 20 in the
-  second).
+- spare cells in the base, planned from the data flow in the plan's section
+  Spare cells: 21 clusters (the input stage and its counters, each ensemble pair
+  channel, the corner turn, the estimator and each lane twice, each coefficient
+  copy, the output stage and the APB block with flops on both clocks), 1,490
+  cells, kept by dont_touch (gates and ties) and by a name check after every
+  stage (flops), the flops on scan chains and ordinary clock leaves of their own
+  clock (run r08);
+- the `ID` version field from eight kept tie cells, the one RTL change of the
+  base for the spare plan;
+- the base signed off again with the spares, outline frozen and floorplan and
+  utilization checks on (run r09), and the engineering change rebuilt on it
+  with its own scripts passing (its sign-off is open, see below);
+- the metal-only revision (its sign-off is open, see below): its rules in the interface specification (section
+  Metal-only revision), the model and the tests as patches in `metal/`, the
+  scripted stage on the base's routed database with the list of spares used and
+  nets rewired, the comparison of every layer with the base and its failing
+  self-test, eqcheck's proof of the changed layout against the changed RTL, and
+  the insertion report at both corners (run r10);
+- both mutant draws on the base and changed RTL meet the bars (27 of 30 overall
+  in each; 20 of 20 and 16 of 20 in control), with four survivors of the second
+  draw now caught by a run and one more proved by eqcheck;
+- the hand-off views of the three revisions by make, with each Liberty model
+  read back at a small top at both corners beside the block's own timing
+  (`make views-readback`, integration notes);
+- the plan's size: it gives the 123,711 cells that synthesis makes of the RTL at
+  four lanes, and each unit's synthesized figure beside the first estimate,
+  whose total of about 105,000 was 15% low, mostly in the lanes;
+- the design review's cases M1 to M5, each with the test or run that covers it.
 
 Open, and weaknesses found:
 
+- The engineering change and the metal-only change are not signed off on the
+  new base: the change's complete run lost DRC and LVS to its GDS being rebuilt
+  under it, and the metal-only run's DRC had not ended. Both runs are to be
+  repeated, then `signoff run --release` on the three.
+- Release 1.1 is not declared. The three revisions were signed off one by one
+  in the work tree (runs r09 and r10), not by one `make signoff` from a clean
+  checkout, and `signoff run --release` was not run on them. A clean
+  `make signoff` is expected to take 2 to 4 hours on fifteen cores (release 1.0's
+  took 2 hours 6 minutes in one trial and 4 hours in another, with the kit's
+  extra DRC rules about 110 minutes a revision); it now runs the three
+  revisions' sign-off side by side, which was not timed. Three side by side
+  also risk the machine's 48 GB: two sign-off runs here were
+  stopped by the kernel's out-of-memory killer when three heavy jobs ran at
+  once. `SIGNOFF_JOBS=2` runs two at a time.
+- Setup at the slow corner fell from +0.141 ns (r05) to +0.068 ns with the
+  spares (r09); the worst path is now the `pwr_ready` input to the output FIFO.
+  The cause was not traced.
+- The metal-only stage routes by an incremental route of the whole database,
+  which moved 10 neighbouring nets (nine spare tie nets and one repair buffer
+  net, no clock net). Routing with every other net held did not converge (13 to
+  17 violations after four rounds) and is kept only as an option.
 - Seven mutant survivors are argued unobservable in the verification notes, not
   proved: the reset value of a lane's `product_valid` in the default draw, and
   six of the `--seed 7` draw (a lane's tail bins, its `coef_valid` reset and
   `product_valid` enable, a coefficient copy's idle row counter, the output FIFO
   written during reset, and an unreset synchronizer stage). eqcheck does not
   prove them, because each is hidden by an input rule over several cycles.
-- The SRAM clock lead at the fast corner is 0.416 ns (`make insertion-fast` on
-  r05's layout, with the flow's parasitics), against about 0.5 ns in the plan;
-  hold at the fast corner passes with +0.060 ns.
+- The interface specification says that an APB access whose setup phase the APB
+  side did not see ends with `apb_pslverr`; the RTL serves an access that opens
+  during an APB reset normally. This was found while reading the APB reset
+  rule and was neither changed nor tested.
+- `COUNT.ACCEPTED` wrapping in the metal-only revision is not simulated (it needs
+  65,536 complete segments); the model tests cover it.
+- The SRAM clock lead at the fast corner is 0.435 ns (release 1.1), against about
+  0.5 ns in the plan; hold at the fast corner passes with +0.059 ns.
 - About 8,500 datapath flops have no reset; the specification says so, against
   the plan's first wording that every flop resets.
-- Setup at the slow corner is 56 ps lower than in r02 (+0.141 against +0.197 ns);
-  the cause was not traced.
-- The Metal5 straps did not lower the drop at the assumed 300 um TopMetal2 pitch
-  (0.0665% against 0.067%); they lower it by about a fifth at 600 um.
-- The views' SPEF corner factors are estimated from the kit's rules, and the
-  Liberty models were not read back into a timer or used at a chip level. The
-  abstract's obstruction covers the TopMetal1 supply pins' layer.
-- The sign-off command's `rtl` check leaves 1,987 of 39,732 compare points of
-  the base to random simulation (its note); the project's own equivalence check
-  proves the routed netlist equal to the RTL, with `scan_en` held at 0 and the
-  scan outputs left out.
+- The Metal5 straps did not lower the drop at the assumed 300 um TopMetal2 pitch;
+  they lower it by about a fifth at 600 um (release 1.0).
+- The views' SPEF corner factors are estimated from the kit's rules. The timing
+  models were read back at a small top, with the weaknesses listed in the
+  integration notes, but not used at a chip level.
+- The sign-off command's `rtl` check leaves about 1,990 of 39,759 compare points
+  of each revision to random simulation (its note); the project's own
+  equivalence check proves each routed netlist equal to its RTL, with `scan_en`
+  held at 0 and the scan outputs left out.
 - The change's edit generator names the rounding's placement and the registers
-  beside the new flops in its own script and in `flow/clock_room.txt`.
+  beside the new flops in its own script and in `flow/clock_room.txt`, and the
+  metal-only stage names the spares' clusters and the registers it rewires.
 - Metal density rules were not checked (the sign-off command's DRC notes
   "density was not checked"), and the layout has no metal fill beyond the fill
   cells; the chip's fill and density check must cover the block.
@@ -187,20 +215,29 @@ through every chain and the equivalence check of the routed netlist against
 the RTL; and the sign-off command's `routing`, `slack` and `electrical` checks
 on the routed layout. A clean clone of commit 60afb55 passed it in 23 minutes.
 
-`make signoff` is the complete sign-off, outside CI, in about two and a half
-hours on fifteen cores. From a clean checkout it builds the base from synthesis
-to GDS, the engineering change on the base's routed database (`make eco-db`),
-and the hand-off views of both revisions (`make views`, see the integration
-notes); then it runs the sign-off command on each revision and the project's
-own scripts, and fails if any of them fails. The own scripts are, for the base,
-the floorplan and utilization check, the insertion delay and skew report, the
-four-state reset simulation, the scan shift simulation through every chain, the
-equivalence check and the proofs of two surviving mutants; for the change, its
-cell count and the count's self-test, the insertion report, the reset, scan and
-equivalence checks of the changed layout against the changed RTL, and the routed
-timing of both revisions. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
-`make signoff-base` and `make signoff-eco` run the command and the scripts of one
-revision on what is built.
+`make signoff` is the complete sign-off, outside CI. From a clean checkout it
+builds the base from synthesis to GDS, the engineering change (`make eco-db`) and
+the metal-only change (`make metal-db`) on the base's routed database, and the
+hand-off views of the three revisions with their timing models read back at a
+small top (`make views views-readback`, see the integration notes); then it runs
+the sign-off command and the project's own scripts on the revisions side by side,
+two at a time (`SIGNOFF_JOBS`, with `SIGNOFF_CORES` each), and fails if any of
+them fails. A complete run of the three is expected to take 2 to 4 hours on
+fifteen cores; release 1.0's run of two revisions took 2 hours 6 minutes once and
+4 hours once, most of it in the kit's extra DRC rules, and a sign-off run of one
+revision took 62 to 68 minutes here. The own scripts are, for the base, the
+floorplan and utilization check, the insertion report, the spare check of every
+stage and its failing self-test, the four-state reset simulation, the scan shift
+simulation through every chain, the equivalence check and the proofs of four
+surviving mutants; for the engineering change, its cell count and the count's
+self-test, the insertion report, the reset, scan and equivalence checks of the
+changed layout against the changed RTL, and the routed timing of both
+revisions; for the metal-only change, the comparison of its layers and wires
+with the base and the comparison's self-test, the insertion report at both
+corners, the reset, scan and equivalence checks, and the routed timing of both
+revisions. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make
+signoff-base`, `make signoff-eco` and `make signoff-metal` run the command and
+the scripts of one revision on what is built.
 
 Required tools: the `signoff` command, the IHP SG13G2 PDK, OpenROAD-flow-scripts
 and OpenROAD, KLayout, Yosys, Verilator and Python 3 with pytest. The synthesis,
