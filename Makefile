@@ -13,7 +13,8 @@ include tools/metal.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: ci cases model-test bench early place route check-floorplan layout-check signoff signoff-base signoff-eco \
-	signoff-metal signoff-scripts eco-scripts metal-scripts eco-picture spare-picture insertion-fast ir-600
+	signoff-metal signoff-command-base signoff-command-eco signoff-command-metal \
+	own-scripts-base own-scripts-eco own-scripts-metal signoff-scripts eco-scripts metal-scripts eco-picture spare-picture insertion-fast ir-600
 
 # generated test inputs (committed)
 cases:
@@ -49,17 +50,34 @@ ci: model-test bench place early check-floorplan route checks layout-check
 # complete sign-off, outside ci
 # The three revisions are built first: the base to GDS, the engineering change and the
 # metal-only change on the base's routed database, and the hand-off views of each, with
-# their timing models read back at a small top. The
-# sign-off command and the project's own scripts then run on the revisions side by side,
-# two at a time with the cores shared between them, and the target fails if any of them
-# failed. Each sign-off run holds up to about 13 GB and its DRC another 10, so three at
-# once can exhaust 48 GB. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_CORES ?= 7
-SIGNOFF_JOBS ?= 2
+# their timing models read back at a small top. Then two chains go side by side with the
+# cores shared between them: the sign-off command on the base, the change and the
+# metal-only change, one revision after another, and beside it the project's own scripts
+# of each revision. The target fails if any of them failed. The command does not run on
+# two revisions at once: each run holds up to 13 GB in its own process and about as much
+# again in the DRC deck's sessions, and two runs together were stopped by the kernel's
+# out-of-memory killer on the machine's 48 GB. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv. The logs are build/signoff/command-REVISION.log and
+# build/signoff/scripts-REVISION.log.
+SIGNOFF_CORES ?= 8
 SIGNOFF_ARGS ?=
 METAL_CONFIG ?= signoff/balcarce_cf_metal.toml
 ECO_VIEWS = $(MAKE) views views-readback VIEWS_RUN=build/eco/flow VIEWS_REV=balcarce_cf_eco
 METAL_VIEWS = $(MAKE) views views-readback VIEWS_RUN=build/metal/flow VIEWS_REV=balcarce_cf_metal
+REVISIONS = base eco metal
+revision_name_base = balcarce_cf
+revision_name_eco = balcarce_cf_eco
+revision_name_metal = balcarce_cf_metal
+signoff_config_base = $(CONFIG)
+signoff_config_eco = $(ECO_CONFIG)
+signoff_config_metal = $(METAL_CONFIG)
+signoff_out_base = full
+signoff_out_eco = eco_full
+signoff_out_metal = metal_full
+own_scripts_base = signoff-scripts
+own_scripts_eco = eco-scripts
+own_scripts_metal = metal-scripts
+
 signoff:
 	$(MAKE) route
 	status=0; \
@@ -68,30 +86,42 @@ signoff:
 	$(MAKE) metal-db metal-synth || status=1; \
 	$(ECO_VIEWS) || status=1; \
 	$(METAL_VIEWS) || status=1; \
-	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=target signoff-base signoff-eco signoff-metal || status=1; \
+	mkdir -p build/signoff; \
+	rm -f build/signoff/command-*.log build/signoff/scripts-*.log; \
+	{ for revision in $(REVISIONS); do \
+		$(MAKE) --no-print-directory signoff-command-$$revision > build/signoff/command-$$revision.log 2>&1; \
+		echo "exit $$?" >> build/signoff/command-$$revision.log; \
+	done; } & \
+	commands=$$!; \
+	for revision in $(REVISIONS); do \
+		$(MAKE) --no-print-directory own-scripts-$$revision > build/signoff/scripts-$$revision.log 2>&1; \
+		echo "exit $$?" >> build/signoff/scripts-$$revision.log; \
+	done; \
+	wait $$commands; \
+	for revision in $(REVISIONS); do \
+		for part in command scripts; do \
+			log=build/signoff/$$part-$$revision.log; \
+			grep -h '^SIGNOFF \|^[a-z-]*: \(pass\|FAIL\)' $$log; \
+			tail -n 1 $$log | grep -qx 'exit 0' || { echo "$$part on $$revision FAILED, see $$log"; status=1; }; \
+		done; \
+	done; \
 	echo "make signoff: sign-off command and own scripts on the three revisions $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
+# the command on one revision, on what is built
+$(addprefix signoff-command-,$(REVISIONS)): signoff-command-%:
+	$(SIGNOFF) run $(signoff_config_$*) -j $(SIGNOFF_CORES) --out build/signoff/$(signoff_out_$*) $(SIGNOFF_ARGS)
+
+# the own scripts of one revision
+$(addprefix own-scripts-,$(REVISIONS)): own-scripts-%:
+	$(MAKE) --no-print-directory $(own_scripts_$*)
+
 # the command and the own scripts on one revision, on what is built
-signoff-base:
+signoff-base signoff-eco signoff-metal: signoff-%:
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) signoff-scripts || status=1; \
-	echo "balcarce_cf: sign-off command and own scripts $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \
-	exit $$status
-
-signoff-eco:
-	status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco_full $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-scripts || status=1; \
-	echo "balcarce_cf_eco: sign-off command and own scripts $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \
-	exit $$status
-
-signoff-metal:
-	status=0; \
-	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/metal_full $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) metal-scripts || status=1; \
-	echo "balcarce_cf_metal: sign-off command and own scripts $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \
+	$(MAKE) signoff-command-$* || status=1; \
+	$(MAKE) $(own_scripts_$*) || status=1; \
+	echo "$(revision_name_$*): sign-off command and own scripts $$( [ $$status -eq 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
 # the changed cells highlighted on the changed layout, and a close-up of the rounding

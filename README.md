@@ -220,9 +220,13 @@ builds the base from synthesis to GDS, the engineering change (`make eco-db`) an
 the metal-only change (`make metal-db`) on the base's routed database, and the
 hand-off views of the three revisions with their timing models read back at a
 small top (`make views views-readback`, see the integration notes); then it runs
-the sign-off command and the project's own scripts on the revisions side by side,
-two at a time (`SIGNOFF_JOBS`, with `SIGNOFF_CORES` each), and fails if any of
-them fails. A complete run of the three is expected to take 2 to 4 hours on
+two chains side by side, with the cores shared between them: the sign-off
+command on the three revisions one after another (`SIGNOFF_CORES` jobs, 8 by
+default), and beside it the project's own scripts of each revision; it fails if
+any of them fails. The command never runs on two revisions at once: two runs
+together were stopped by the kernel's out-of-memory killer (each run's own
+process holds up to 13 GB, and the DRC deck's sessions about as much again).
+A complete run of the three is expected to take 3.5 to 4.5 hours on
 fifteen cores; release 1.0's run of two revisions took 2 hours 6 minutes once and
 4 hours once, most of it in the kit's extra DRC rules, and a sign-off run of one
 revision took 62 to 68 minutes here. The own scripts are, for the base, the
