@@ -66,9 +66,32 @@ netlist against the RTL.
      - 100.1 mW
 
 Setup fell by 73 ps. The worst path moved from a lane's product registers to
-the output FIFO's input-port path. The cause was not traced further; the
-spare clusters and the clock leaves of seven sinks changed the placement and
-the tree around it.
+the output FIFO's input-port path. ``make path-trace`` (``scripts/path_trace.tcl``)
+times that one path under the flow's own extraction and lists where its cells,
+the port and the units stand. It was run on this layout and on release 1.0's
+(commit 5cc69c8, rebuilt with ``make route`` at eight threads, whose flow
+setup of +0.214 ns equals r05's)::
+
+   path pwr_ready -> u_output.memory[12][4]   r05 (1.0)         r09 (spares)
+   slack, flow extraction                     +0.896 ns         +0.137 ns
+   port reference arrival + 4.6 ns budget     6.927 ns          6.903 ns
+   capture clock at the flop                  9.877 ns          9.867 ns
+   data path from the port                    1.458 ns, 11 cells  2.243 ns, 17 cells
+   flop u_output.memory[12][4] at             (2,674, 510) um   (2,448, 412) um
+   u_output.* centroid (1,268 cells)          (2,643, 768) um   (2,517, 574) um
+   u_apb.* centroid (744 cells)               (2,318, 1,713) um (2,499, 1,071) um
+   port pwr_ready at                          (2,840, 1,041) um (2,840, 1,041) um
+
+The clocks are within 25 ps of each other; the loss is in the data path. Global
+placement put the APB block's cells 640 um further south, beside the
+``pwr_ready`` port and the counters' spare cluster, and the output stage moved
+about 230 um away from the port to the south-west, so that the port's fan-out to
+the FIFO's write enables is longer and was rebuffered into 17 cells. Why the
+placer moved the APB block was not traced; its registers had already moved by
+about 1 mm between two placements in the r08 trials, so it is weakly held by
+its ports on the north edge. The port's budget still leaves +0.068 ns at
+sign-off. A fence or a placement guide for the APB block would hold it; neither
+was tried.
 
 Engineering change
 ------------------
