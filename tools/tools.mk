@@ -119,3 +119,18 @@ spare-check:
 		&& { echo "spare check selftest: the check passed a database without a spare flop"; status=1; } \
 		|| echo "spare check selftest: $$(grep -h '^spare check: FAIL' $(RUN_DIR)/spare_check_selftest.log)"; \
 	exit $$status
+
+# one setup path of a routed layout at the slow corner, with the places of its cells, the
+# port's place and the centroids of units and spare clusters; run on two layouts to compare them
+TRACE_FROM ?= pwr_ready
+TRACE_TO ?= u_output.memory[12][4]$$_SDFFE_PP0P_/D
+TRACE_GROUP ?= u_output.* u_apb.* u_iq_input.* spare_output_* spare_counters_* spare_apb_*
+TRACE_OUT ?= $(RUN_DIR)/path_trace
+.PHONY: path-trace
+path-trace:
+	mkdir -p $(TRACE_OUT)
+	cd $(TRACE_OUT) && FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) TIMING_CORNER=slow TIMING_SDC=$(TIMING_SDC) \
+		FROM='$(TRACE_FROM)' TO='$(TRACE_TO)' GROUP='$(TRACE_GROUP)' PATH_REPORT=$(TRACE_OUT)/path.rpt \
+		$(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/scripts/path_trace.tcl > $(TRACE_OUT)/path_trace.log 2>&1 \
+		|| { tail -n 5 $(TRACE_OUT)/path_trace.log; exit 1; }
+	grep -h '^cell \|^port \|^group \|slack (' $(TRACE_OUT)/path_trace.log
