@@ -30,3 +30,18 @@ balcarce_cf_eco,setup_slack_ns,0.067923
 balcarce_cf_eco,synth_cells,123716
 balcarce_cf_eco,timed_endpoints,49050
 balcarce_cf_eco,wire_length_um,7.27244e+06
+balcarce_cf_metal,bench_lane_cycles_per_pixel,16
+balcarce_cf_metal,cell_area_um2,1.97404e+06
+balcarce_cf_metal,core_area_um2,6.03357e+06
+balcarce_cf_metal,die_area_um2,6.24929e+06
+balcarce_cf_metal,die_aspect,1.29122
+balcarce_cf_metal,excepted_endpoints,1200
+balcarce_cf_metal,exceptions,14
+balcarce_cf_metal,hold_slack_ns,0.058988
+balcarce_cf_metal,max_delays_ns,7.8
+balcarce_cf_metal,period_ns,7.8125
+balcarce_cf_metal,power_mw,100.053
+balcarce_cf_metal,setup_slack_ns,0.06728
+balcarce_cf_metal,synth_cells,123835
+balcarce_cf_metal,timed_endpoints,49014
+balcarce_cf_metal,wire_length_um,7.27079e+06
