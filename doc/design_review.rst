@@ -146,8 +146,8 @@ a testbench run or a flow run that covers it.
        cluster, with NAND4 and NOR4 in the mix and 16 more OR2 in the input
        stage.
      - ``dropped_hold`` on the changed RTL and layout (three drops after
-       0xFFFF, then an APB reset alone, reads 0xFFFF); metal-only stage, run
-       r10
+       0xFFFF, then an APB reset alone, reads 0xFFFF), also in the gate-level
+       simulation of run r11; metal-only stage, run r10
    * - M2
      - An OR on the read lets a write of 1 clear the flag unseen, a set from
        the core side is a new crossing, and a set after an APB reset alone
@@ -158,7 +158,7 @@ a testbench run or a flow run that covers it.
        that the first value after an APB reset alone sets the flag when it is
        0xFFFF.
      - ``dropped_hold`` (APB reset alone, core reset alone and writes of 1
-       while full); crossings check of the metal-only revision, run r10
+       while full); crossings check of the metal-only revision, runs r10 and r11
    * - M3
      - Synthesis folds the ``ID`` constants into the read multiplexer, so a
        new version needs an address decode of 10 to 15 cells.
@@ -166,17 +166,22 @@ a testbench run or a flow run that covers it.
      - The version field comes from kept tie cells behind ``cf_tie_cells``,
        one a bit, so that a new version is a re-tie.
      - the floorplan stops unless the eight cells are in the netlist by name;
-       ``ID`` reads 0x4346_0204 in ``dropped_hold`` on the changed layout, run
-       r10
+       ``ID`` reads 0x4346_0204 in ``dropped_hold`` on the changed layout, runs
+       r10 and r11
    * - M4
      - An incremental route moves neighbouring nets and clock trunks, which the
        frozen clock-tree check does not see, and antenna repair adds diodes, a
        base-layer change.
      - medium
-     - The stage routes only the touched nets, with every other net held, and
-       lists the rerouted nets. Antenna faults may only be mended by jumpers.
-       The revision's own scripts include the insertion report at both corners.
-     - ``make metal-compare`` and ``make metal-insertion``, run r10
+     - The stage routes the touched nets by an incremental route and lists
+       both the nets it rewired and the nets that the router moved beside them;
+       a route with every other net held did not converge and is kept only as
+       an option (run r10). Antenna faults may only be mended by jumpers (none
+       arose). The revision's own scripts compare every layer, component, pin
+       and clock net with the base and include the insertion report at both
+       corners.
+     - ``make metal-compare`` (10 neighbouring nets moved, no clock net) and
+       ``make metal-insertion``, runs r10 and r11
    * - M5
      - A dont_touch spare flop stops the tree builder, and spares made after
        stitching are on no chain.
@@ -185,7 +190,7 @@ a testbench run or a flow run that covers it.
        dont_touch, and are made before stitching so that they join chains of
        their own clock. The APB cluster has flops on both clocks.
      - ``make spare-check`` (every stage, and its failing self-test) and the
-       scan shift through every chain, run r09
+       scan shift through every chain, runs r09 and r11
 
 Results of the runs
 ===================

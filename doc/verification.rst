@@ -454,11 +454,9 @@ and lasts 66,514 ``clk`` cycles (520 us). In Verilator on the RTL it took
 0.86 s alone and 1.38 s beside two other runs, and most of that is the
 testbench, which opens a scoreboard segment for every start beat. All twelve
 runs took 5.1 s together in ``make metal-bench``, so the design file's bench
-time stays at 40 s. For the gate-level simulation of a final netlist of about
-143,000 cells the run is estimated at 4 to 6 s, from the base runs' speed on
-the base's final netlist (about 100 to 190 us of simulated time a second) plus
-the testbench's own time. That figure is an estimate, because no netlist of this
-revision had been simulated.
+time stays at 40 s. In the sign-off command's gate-level simulation of run r11 the
+run took 3.5 to 11.5 s of wall time on the synthesized and the final netlist of
+about 143,000 cells, from each of the four starts, beside the other runs.
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +515,10 @@ simulator against the copy's ``dropped_hold`` run, and every one fails it.
 
 ``ACCEPTED`` still wraps, which is base logic and not simulated, because it
 takes 65,536 complete segments. The model tests cover ``ACCEPTED`` counting
-while ``DROPPED`` holds. The gate-level runs of this revision, its equivalence
-with the layout and the rest of its sign-off belong to the changed layout and
-were not run with these checks.
+while ``DROPPED`` holds. On the changed layout (run r11) the sign-off command's gate-level simulation
+passes all twelve runs on the synthesized and the final netlist from three
+random starts and from all ones (24 of 24 items, 96 runs), its ``equiv`` and
+``rtl`` checks pass, and so do the project's own checks: the four-state reset
+simulation of the changed RTL, the scan shift through all 16 chains (11,980
+flops) and eqcheck's proof of the changed layout's netlist against the changed
+RTL (``make metal-checks``).

@@ -78,8 +78,8 @@ setup of +0.214 ns equals r05's)::
    capture clock at the flop                  9.877 ns          9.867 ns
    data path from the port                    1.458 ns, 11 cells  2.243 ns, 17 cells
    flop u_output.memory[12][4] at             (2,674, 510) um   (2,448, 412) um
-   u_output.* centroid (1,268 cells)          (2,643, 768) um   (2,517, 574) um
-   u_apb.* centroid (744 cells)               (2,318, 1,713) um (2,499, 1,071) um
+   u_output.* centroid (1,265 / 1,268 cells)  (2,643, 768) um   (2,517, 574) um
+   u_apb.* centroid (743 / 744 cells)         (2,318, 1,713) um (2,499, 1,071) um
    port pwr_ready at                          (2,840, 1,041) um (2,840, 1,041) um
 
 The clocks are within 25 ps of each other; the loss is in the data path. Global
@@ -109,6 +109,8 @@ and failed ``drc`` and ``lvs``::
 
 The change's own scripts, run beside it, rebuilt the database from a fresh copy
 of the patched sources (the testbench had changed), which removed the GDS while
-the command read it. The run has not been repeated. A run with ``--release
+the command read it. The run was repeated in run r11, from a clean clone, where
+the change passed every check (SIGNOFF PASS, 30 checks) with the figures
+recorded here. A run with ``--release
 --record`` was refused by the command, which wants the record written by a run of
 its own.

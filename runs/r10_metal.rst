@@ -101,7 +101,10 @@ the base's.
 Sign-off
 --------
 
-The complete run passed every check but ``drc`` (28 checks, ``frozen`` with 6 of
-6 items on base layers, clock tree, ports, pins, pin order and outline, the
-``cells_added`` goal among them); its DRC, with the kit's extra rules, had not
-ended when this record was written, so the revision is not signed off yet.
+The complete run of this record passed every check but ``drc`` (28 checks,
+``frozen`` with 6 of 6 items on base layers, clock tree, ports, pins, pin order
+and outline, the ``cells_added`` goal among them); its DRC, with the kit's extra
+rules, had not ended when the session stopped, and that run was lost. The
+revision was signed off in run r11, from a clean clone, on the layout rebuilt
+from the same files, whose stage report and own scripts give this record's
+figures again.

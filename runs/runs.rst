@@ -98,6 +98,15 @@ area, macros included. A dash marks a stage that the run did not reach.
      - -
      - 0
      - 3.731
+   * - r11
+     - 009b2e7
+     - release 1.1: one make signoff from a clean clone, SIGNOFF PASS on the base, the change and the metal-only change, with --record
+     - +0.068, +0.068, +0.067
+     - 0.000
+     - +0.059, +0.059, +0.059 (fast)
+     - 73
+     - 0
+     - 3.731, 3.733, 3.734 (changed RTL)
 
 Records
 -------
@@ -122,10 +131,12 @@ Records
   it, each signed off again.
 * ``r10_metal.rst``: the metal-only change on the routed base, the spares and nets
   it used, the comparison with the base, and its sign-off.
+* ``r11_release.rst``: release 1.1, one ``make signoff`` of the three revisions
+  from a clean clone, its time, and the ``--release`` runs.
 
-``signoff.csv`` holds the figures that the sign-off command recorded: the base's
-from r09; the changes' rows are still those of r06 and none. It is
-written by ``signoff run --record``.
+``signoff.csv`` holds the figures that the sign-off command recorded for the
+three revisions in run r11 (the base's and the change's equal those of run
+r09). It is written by ``signoff run --record``.
 
 The pictures in ``images/`` are written by the flow's picture targets
 (``flow-picture``, ``flow-route-picture``), by ``make eco-picture`` and by

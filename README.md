@@ -23,68 +23,61 @@ every cell of the base in place.
 
 ## Status
 
-Release 1.1 puts spare cells into the base and adds the metal-only revision.
-The base was signed off again in the work tree with `--record` (run r09, layout
-of commit b872be3), and every one of the project's own scripts passed on each
-of the three revisions:
+Release 1.1 is declared on run r11: one `make signoff SIGNOFF_ARGS=--record`
+from a clean clone of commit 009b2e7, with an empty build folder, built the
+three revisions and gave **SIGNOFF PASS** on each, with every one of the
+project's own scripts passing, in 3 hours 18 minutes on fifteen cores
+(`runs/r11_release.rst`). `runs/signoff.csv` holds what that run recorded for
+the three.
 
-- `balcarce_cf`: **SIGNOFF PASS** in run r09 (29 checks passed, DRC with the
-  kit's extra rules and LVS included), with the frozen outline's goals, the
-  floorplan and utilization checks on, and the spare check of every stage.
-- `balcarce_cf_eco`: **not signed off again**. Its complete run on the new base
-  (r09) passed 28 checks and failed DRC and LVS, which found no GDS: the
-  change's own scripts rebuilt its database during the run. The rebuilt layout
-  comes from the same inputs; the run was not repeated before these figures were
-  written. The change is rebuilt on
-  the new base with 49 cells added and none moved, removed or resized
-  (limit 300), `frozen` passing on ports, clock tree, placement, pins, pin order
-  and outline.
-- `balcarce_cf_metal`: **not signed off yet**. Its complete run (r10) passed
-  every check but DRC, which was still running when these figures were written
-  (28 checks passed). The revision is made on
-  the base's routed database from 30 spare cells and two tie cells, `frozen`
-  passing on base layers (every cell, fill included), clock tree, ports, pins,
-  pin order and outline, with no cell added.
+- `balcarce_cf`: **SIGNOFF PASS** (29 checks, DRC with the kit's extra rules
+  and LVS included), with the frozen outline's goals, the floorplan and
+  utilization checks on, and the spare check of every stage. Every figure
+  equals run r09's, and the routed DEF is the same byte for byte.
+- `balcarce_cf_eco`: **SIGNOFF PASS** (30 checks, `frozen` on ports,
+  clock tree, placement, pins, pin order and outline), 49 cells added and none
+  moved, removed or resized (limit 300).
+- `balcarce_cf_metal`: **SIGNOFF PASS** (30 checks, `frozen` on base
+  layers (every cell, fill included), clock tree, ports, pins, pin order and
+  outline, and the goal of no cell added), made on the base's routed database
+  from 30 spare cells and two tie cells.
 
-Release 1.1 is not declared yet: it needs one `make signoff` from a
-clean checkout that gives SIGNOFF PASS on all three, and the `--release` runs,
-and neither has been run on these commits. `make signoff` now builds and signs
-off all three revisions (see Building and testing).
-
+The release bars (`signoff run --release` on each revision) have not been run
+on these layouts yet; see the open list.
 
 Release 1.0 (both earlier revisions, runs r05 to r07) stays buildable from its
 commit, 5cc69c8.
 
 ## Targets and results
 
-The base's figures are from run r09 (the commits from ba49d8f on, layouts of commit b872be3 with the stage scripts of the commits that follow), the engineering change's
-from r09 and the metal-only change's from r10, each the sign-off command's
-complete run with `--record` in the work tree; `runs/signoff.csv` holds what the
-command recorded for the three.
+The figures of the three revisions are from run r11, the sign-off command's
+complete runs with `--record` inside one `make signoff` from a clean clone of
+commit 009b2e7 (layouts equal to those of commits b872be3 to 18bc270, runs r09
+and r10); the flow's own timing and the own scripts are from the same build.
 
-| target | specification | `balcarce_cf` (r09) | `balcarce_cf_eco` (r09) | `balcarce_cf_metal` (r10) |
+| target | specification | `balcarce_cf` (r11) | `balcarce_cf_eco` (r11) | `balcarce_cf_metal` (r11) |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | PASS, 29 checks | FAIL: 28 passed, DRC and LVS found no GDS (rebuilt during the run) | 28 passed, DRC still running |
-| core clock, setup at slow corner | 7.8125 ns, 250 ps uncertainty, 5% OCV | WNS +0.068 ns, TNS 0 | passed (r09 run) | passed (flow: +0.136 ns against the base's +0.137) |
-| hold at slow and fast corners | 50 ps uncertainty | +0.245 ns slow, +0.059 ns fast | passed (r09 run) | passed (flow: +0.064 ns fast) |
-| scan shift mode | 25 MHz | setup +2.922 ns, hold +0.059 ns | passed | passed |
-| insertion delay | at most 3.0 ns at every flop and macro pin | flops 2.219 to 2.448 ns, SRAMs 1.225 to 1.337 ns | unchanged (no clock buffer added) | unchanged, both corners (no clock wire moved) |
+| sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks |
+| core clock, setup at slow corner | 7.8125 ns, 250 ps uncertainty, 5% OCV | WNS +0.068 ns, TNS 0 | +0.068 ns | +0.067 ns |
+| hold at fast corner | 50 ps uncertainty | +0.059 ns (+0.245 ns slow) | +0.059 ns | +0.059 ns |
+| scan shift mode | 25 MHz | setup +2.922 ns, hold +0.059 ns | passed (`slack`) | passed (`slack`) |
+| insertion delay | at most 3.0 ns at every flop and macro pin | flops 2.219 to 2.448 ns, SRAMs 1.225 to 1.337 ns | passed (`eco-db`), no clock buffer added | equal to the base's at both corners (`metal-insertion`) |
 | SRAM clock lead | about 1.0 ns slow, 0.5 ns fast | 1.014 ns slow, 0.435 ns fast | unchanged | 1.014 ns slow, 0.435 ns fast |
-| port registers | within 500 ps of the mean | 0.072 ns | passed | passed |
+| port registers | within 500 ps of the mean | 0.072 ns | passed (`clocks`) | passed (`clocks`) |
 | latency | at most 52 cycles from the ensemble read | 44 (pixel 2j), 49 (pixel 2j+1), bench | same | same |
 | throughput | 16 lane cycles per pixel | 16.0, bench `workload` | 16.0 | 16.0 |
 | outline | 2,840 to 2,841 by 2,199.5 to 2,200.5 um, 6.24 to 6.25 mm2 | 2,840.64 x 2,199.96 um, 6.249 mm2, 1.291 to 1 | same, frozen | same, frozen |
-| cells | about 124,000 (plan, synthesized), ceiling 210,000 | 123,711 synthesized, 143,055 placed (1,490 spares), 67.5% | 123,723 synthesized (changed RTL), base plus 49 | the base's 143,055, none added |
+| cells | about 124,000 (plan, synthesized), ceiling 210,000 | 123,711 synthesized, 143,055 placed (1,490 spares), 67.5% | 123,716 synthesized (changed RTL), base plus 49 | the base's 143,055, none added |
 | change | eco: at most 300 cells added or moved; metal: none added | - | 49 added, 0 moved, removed or resized | 0 added, moved, removed or resized; 30 spares and 2 tie cells rewired |
-| routing layers | Metal1 to TopMetal1 | no signal above TopMetal1, 0 violations | 0 violations | 100 nets rewired (90 touched, 10 moved beside them, no clock net), 0 violations |
-| static IR drop | at most 3% per rail | 0.075% (TopMetal2 every 300 um) | passed | passed |
-| power | none stated | 100.1 mW, typical corner, workload | passed (r09 run) | passed |
-| testbench on RTL and netlists | all runs pass | 11 of 11; gate simulation 22 of 22 | 12 of 12; gate simulation passed | 12 of 12; gate simulation passed |
-| coverage | 90% lines and branches | 100%, 100% | passed | 100%, 100% |
-| mutants (default draw) | 85% all, 70% control | 90% all, 100% control | 90% all, 100% control | passed (default draw) |
+| routing | Metal1 to TopMetal1, no violation | 0 violations | 0 violations | 100 nets rewired (90 touched, 10 moved beside them, no clock net), 0 violations |
+| static IR drop | at most 3% per rail | 0.075% (TopMetal2 every 300 um) | passed | 0.075%, as the base |
+| power | none stated | 100.05 mW, typical corner, workload | 100.09 mW | 100.05 mW |
+| testbench on RTL and netlists | all runs pass | 11 of 11; gate simulation 22 of 22 | 12 of 12; gate simulation 24 of 24 | 12 of 12; gate simulation 24 of 24 |
+| coverage | 90% lines and branches | 100%, 100% | passed | passed |
+| mutants (default draw) | 85% all, 70% control | 90% all, 100% control | passed | passed |
 | equivalence, LVS, crossings | pass | pass | pass; eqcheck proves the changed layout equal to the changed RTL | pass; eqcheck proves the changed layout equal to the changed RTL |
-| DRC | kit deck, no waiver | 862 rules, no marker | not run (no GDS during the run) | running at the time of writing |
-| own scripts | pass | floorplan, spare check (every stage, and its failing self-test), insertion, reset, scan (16 chains, 11,980 flops), equivalence | cell count (and its failing self-test), insertion, reset, scan, equivalence, timing of both | layer and wire comparison (and its failing self-test), insertion at both corners, reset, scan, equivalence, timing of both |
+| DRC | kit deck with its extra rules, no waiver | no marker (3,648 s) | no marker (3,688 s) | no marker (3,723 s) |
+| own scripts | pass | floorplan, spare check (every stage, and its failing self-test), insertion, reset, scan (16 chains, 11,980 flops), equivalence, four mutant proofs | cell count (and its failing self-test), insertion, reset, scan (11,989 flops), equivalence, timing of both | layer and wire comparison (and its failing self-test), insertion at both corners, reset, scan, equivalence, timing of both |
 
 ## What is closed and what is open
 
@@ -100,14 +93,14 @@ Closed:
 - the `ID` version field from eight kept tie cells, the one RTL change of the
   base for the spare plan;
 - the base signed off again with the spares, outline frozen and floorplan and
-  utilization checks on (run r09), and the engineering change rebuilt on it
-  with its own scripts passing (its sign-off is open, see below);
-- the metal-only revision (its sign-off is open, see below): its rules in the interface specification (section
+  utilization checks on (runs r09 and r11), and the engineering change rebuilt
+  on it with 49 cells added and signed off (run r11);
+- the metal-only revision, signed off (run r11): its rules in the interface specification (section
   Metal-only revision), the model and the tests as patches in `metal/`, the
   scripted stage on the base's routed database with the list of spares used and
   nets rewired, the comparison of every layer with the base and its failing
   self-test, eqcheck's proof of the changed layout against the changed RTL, and
-  the insertion report at both corners (run r10);
+  the insertion report at both corners (runs r10 and r11);
 - both mutant draws on the base and changed RTL meet the bars (27 of 30 overall
   in each; 20 of 20 and 16 of 20 in control), with four survivors of the second
   draw now caught by a run and one more proved by eqcheck;
@@ -117,27 +110,23 @@ Closed:
 - the plan's size: it gives the 123,711 cells that synthesis makes of the RTL at
   four lanes, and each unit's synthesized figure beside the first estimate,
   whose total of about 105,000 was 15% low, mostly in the lanes;
-- the design review's cases M1 to M5, each with the test or run that covers it.
+- the design review's cases M1 to M5, each with the test or run that covers it;
+- release 1.1: one `make signoff` from a clean clone gave SIGNOFF PASS on the
+  three revisions with `--record` and every own script passing (run r11), and
+  `runs/signoff.csv` holds the three; the sign-off command now runs on one
+  revision at a time, with the own scripts beside it, since two runs side by
+  side ran out of memory;
+- the base's setup loss with the spares is traced (run r09, `make
+  path-trace`): the APB block was placed 640 um further south, beside the
+  `pwr_ready` port, and the output stage 230 um away from it.
 
 Open, and weaknesses found:
 
-- The engineering change and the metal-only change are not signed off on the
-  new base: the change's complete run lost DRC and LVS to its GDS being rebuilt
-  under it, and the metal-only run's DRC had not ended. Both runs are to be
-  repeated, then `signoff run --release` on the three.
-- Release 1.1 is not declared. The three revisions were signed off one by one
-  in the work tree (runs r09 and r10), not by one `make signoff` from a clean
-  checkout, and `signoff run --release` was not run on them. A clean
-  `make signoff` is expected to take 2 to 4 hours on fifteen cores (release 1.0's
-  took 2 hours 6 minutes in one trial and 4 hours in another, with the kit's
-  extra DRC rules about 110 minutes a revision); it now runs the three
-  revisions' sign-off side by side, which was not timed. Three side by side
-  also risk the machine's 48 GB: two sign-off runs here were
-  stopped by the kernel's out-of-memory killer when three heavy jobs ran at
-  once. `SIGNOFF_JOBS=2` runs two at a time.
+- `signoff run --release` has not passed on the three revisions of run r11
+  yet, so the release bars of release 1.1 are open.
 - Setup at the slow corner fell from +0.141 ns (r05) to +0.068 ns with the
-  spares (r09); the worst path is now the `pwr_ready` input to the output FIFO.
-  The cause was not traced.
+  spares; the cause is traced to the APB block's placement (above), which no
+  fence holds. It was not mended, since the layout was signed off with it.
 - The metal-only stage routes by an incremental route of the whole database,
   which moved 10 neighbouring nets (nine spare tie nets and one repair buffer
   net, no clock net). Routing with every other net held did not converge (13 to
@@ -149,9 +138,13 @@ Open, and weaknesses found:
   written during reset, and an unreset synchronizer stage). eqcheck does not
   prove them, because each is hidden by an input rule over several cycles.
 - The interface specification says that an APB access whose setup phase the APB
-  side did not see ends with `apb_pslverr`; the RTL serves an access that opens
-  during an APB reset normally. This was found while reading the APB reset
-  rule and was neither changed nor tested.
+  side did not see ends with `apb_pslverr`, also one that began while the APB
+  side was in reset; the RTL serves an access that opens during an APB reset
+  normally once the reset ends (its `interrupted` flag is set only for an access
+  open when the reset began). BALCARCE-CF architecture (section Clocks, resets and
+  crossings) asks for `apb_pslverr` only on an
+  access that a reset interrupts, so the specification's second case is the
+  likely error, but neither was changed and no test covers the case.
 - `COUNT.ACCEPTED` wrapping in the metal-only revision is not simulated (it needs
   65,536 complete segments); the model tests cover it.
 - The SRAM clock lead at the fast corner is 0.435 ns (release 1.1), against about
@@ -201,7 +194,7 @@ base's RTL, testbench and model stay as they are.
 | `metal/` | the metal-only revision's RTL, testbench, model and design changes as patches, with its make include |
 | `tools/` | synthesis, place-and-route, simulation and equivalence tool layer |
 | `scripts/` | own checks, the engineering-change stage and count, and the view writers |
-| `signoff/` | sign-off configurations of both revisions and the locked limits |
+| `signoff/` | sign-off configurations of the three revisions and the locked limits |
 | `runs/` | run table, run records and `signoff.csv` |
 
 ## Building and testing
@@ -213,7 +206,7 @@ sign-off run on the placed layout and the floorplan check; the clock tree,
 routing and GDS; the four-state reset simulation, the scan shift simulation
 through every chain and the equivalence check of the routed netlist against
 the RTL; and the sign-off command's `routing`, `slack` and `electrical` checks
-on the routed layout. A clean clone of commit 60afb55 passed it in 23 minutes.
+on the routed layout. Its run on commit 18bc270 passed in 20 minutes.
 
 `make signoff` is the complete sign-off, outside CI. From a clean checkout it
 builds the base from synthesis to GDS, the engineering change (`make eco-db`) and
@@ -226,10 +219,11 @@ default), and beside it the project's own scripts of each revision; it fails if
 any of them fails. The command never runs on two revisions at once: two runs
 together were stopped by the kernel's out-of-memory killer (each run's own
 process holds up to 13 GB, and the DRC deck's sessions about as much again).
-A complete run of the three is expected to take 3.5 to 4.5 hours on
-fifteen cores; release 1.0's run of two revisions took 2 hours 6 minutes once and
-4 hours once, most of it in the kit's extra DRC rules, and a sign-off run of one
-revision took 62 to 68 minutes here. The own scripts are, for the base, the
+A complete run of the three took 3 hours 18 minutes on fifteen cores
+(run r11: 13 minutes to build, then 61 to 62 minutes of the sign-off command a
+revision, an hour of it in the kit's extra DRC rules); with the DRC deck's time
+varying as it did in release 1.0 (2 to 4 hours for two revisions), expect 3 to
+4.5 hours. The own scripts are, for the base, the
 floorplan and utilization check, the insertion report, the spare check of every
 stage and its failing self-test, the four-state reset simulation, the scan shift
 simulation through every chain, the equivalence check and the proofs of four
