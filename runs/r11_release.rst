@@ -83,7 +83,8 @@ Base
    mutant-proofs: pass
 
 Every figure equals run r09's (the rows of ``runs/signoff.csv`` did not change):
-the layout is rebuilt byte for byte from the committed files at eight threads.
+the routed DEF equals, byte for byte, that of the first try's build of commit
+18bc270 on the same machine (the GDS files differ in their time stamps).
 
 Engineering change
 ------------------
@@ -197,5 +198,39 @@ extraction, and adds 4,840 um of wire, all of it in the rewired and moved nets.
 Release bars
 ------------
 
-``signoff run --release`` on the three revisions has not been run on this
-build yet.
+``signoff run --release`` on each revision, one after another at eight jobs, in
+the same clone and build after ``runs/signoff.csv`` was committed with the three
+revisions' rows (commit de54293; the layouts and sources of 009b2e7), without
+``--record``, so that ``record`` compares each run's figures with the file. At a
+release of over 10,000 cells the command leaves the kit's extra DRC rules out,
+which the complete runs above ran and passed.
+
+Base (24 minutes)::
+
+   PASS  drc          3 of 3 items passed, 1270 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  lvs          10 of 10 items passed, 1403 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS balcarce_cf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Engineering change (21 minutes)::
+
+   PASS  frozen       7 of 7 items passed, 545 s
+   PASS  lvs          10 of 10 items passed, 1228 s
+   PASS  drc          3 of 3 items passed, 1232 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS balcarce_cf_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Metal-only change (20 minutes)::
+
+   PASS  frozen       6 of 6 items passed, 513 s
+   PASS  lvs          10 of 10 items passed, 1181 s
+   PASS  drc          3 of 3 items passed, 1183 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS balcarce_cf_metal: 31 passed; not applicable: rebuilt, levels, faults
+
+Nothing failed and nothing is open; every figure equals the complete runs'.
+Metal density was checked by none of the runs.

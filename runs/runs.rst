@@ -100,7 +100,7 @@ area, macros included. A dash marks a stage that the run did not reach.
      - 3.731
    * - r11
      - 009b2e7
-     - release 1.1: one make signoff from a clean clone, SIGNOFF PASS on the base, the change and the metal-only change, with --record
+     - release 1.1: one make signoff from a clean clone, SIGNOFF PASS on the base, the change and the metal-only change, with --record; then --release on each: SIGNOFF PASS
      - +0.068, +0.068, +0.067
      - 0.000
      - +0.059, +0.059, +0.059 (fast)

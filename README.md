@@ -27,13 +27,14 @@ Release 1.1 is declared on run r11: one `make signoff SIGNOFF_ARGS=--record`
 from a clean clone of commit 009b2e7, with an empty build folder, built the
 three revisions and gave **SIGNOFF PASS** on each, with every one of the
 project's own scripts passing, in 3 hours 18 minutes on fifteen cores
-(`runs/r11_release.rst`). `runs/signoff.csv` holds what that run recorded for
+(run record r11). `runs/signoff.csv` holds what that run recorded for
 the three.
 
 - `balcarce_cf`: **SIGNOFF PASS** (29 checks, DRC with the kit's extra rules
   and LVS included), with the frozen outline's goals, the floorplan and
   utilization checks on, and the spare check of every stage. Every figure
-  equals run r09's, and the routed DEF is the same byte for byte.
+  equals run r09's, and the routed DEF equals, byte for byte, that of a
+  build of commit 18bc270 on the same machine.
 - `balcarce_cf_eco`: **SIGNOFF PASS** (30 checks, `frozen` on ports,
   clock tree, placement, pins, pin order and outline), 49 cells added and none
   moved, removed or resized (limit 300).
@@ -42,8 +43,9 @@ the three.
   outline, and the goal of no cell added), made on the base's routed database
   from 30 spare cells and two tie cells.
 
-The release bars (`signoff run --release` on each revision) have not been run
-on these layouts yet; see the open list.
+`signoff run --release` then passed on each of the three in the same build,
+with `record` within 2% of `runs/signoff.csv` and nothing open (SIGNOFF PASS,
+30, 31 and 31 checks, 20 to 24 minutes each, run r11).
 
 Release 1.0 (both earlier revisions, runs r05 to r07) stays buildable from its
 commit, 5cc69c8.
@@ -113,7 +115,8 @@ Closed:
 - the design review's cases M1 to M5, each with the test or run that covers it;
 - release 1.1: one `make signoff` from a clean clone gave SIGNOFF PASS on the
   three revisions with `--record` and every own script passing (run r11), and
-  `runs/signoff.csv` holds the three; the sign-off command now runs on one
+  `runs/signoff.csv` holds the three, and `signoff run --release` passed on
+  each (run r11); the sign-off command now runs on one
   revision at a time, with the own scripts beside it, since two runs side by
   side ran out of memory;
 - the base's setup loss with the spares is traced (run r09, `make
@@ -122,8 +125,6 @@ Closed:
 
 Open, and weaknesses found:
 
-- `signoff run --release` has not passed on the three revisions of run r11
-  yet, so the release bars of release 1.1 are open.
 - Setup at the slow corner fell from +0.141 ns (r05) to +0.068 ns with the
   spares; the cause is traced to the APB block's placement (above), which no
   fence holds. It was not mended, since the layout was signed off with it.
