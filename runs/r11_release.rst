@@ -1,5 +1,5 @@
 r11: release 1.1, one make signoff of the three revisions from a clean clone
-==========================================================================
+============================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 009b2e7, with
 ``build/`` an empty link to a folder under ``/var/cache``, on a machine of
@@ -48,15 +48,15 @@ Time
      - 198
 
 Each sign-off run spends most of its time in the DRC deck's extra rules (the
-base's ``drc`` took 3,648 s of its 61 minutes), which run on one core a rule
-group; the rest of the machine is then mostly idle. A first try of this run, at
+base's ``drc`` ended 3,648 s into its 61 minutes, and its sessions began about
+15 minutes in), which run on one core a rule group; the rest of the machine is then mostly idle. A first try of this run, at
 commit 18bc270, ran the command on two revisions side by side as the earlier
 ``make signoff`` did: 16 minutes in, the kernel's out-of-memory killer stopped
 the change's run (its own process held 13.1 GB, with both runs' DRC sessions
 started), so ``make signoff`` now runs the command one revision at a time and
 only the own scripts go beside it. The complete run of the three took 3 hours
 18 minutes (11,871 s, as ``make signoff`` printed); with the DRC deck's time varying as in
-release 1.0 (2 to 4 hours for two revisions), 3.5 to 4.5 hours is to be
+release 1.0 (2 to 4 hours for two revisions), 3 to 4.5 hours is to be
 expected.
 
 Base
@@ -187,7 +187,7 @@ Before and after, at sign-off:
      - 0.075%
      - passed
      - 0.075%
-   * - DRC with the kit's extra rules (s)
+   * - DRC with the kit's extra rules, ended at (s into the run)
      - 3,648
      - 3,688
      - 3,723

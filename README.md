@@ -78,7 +78,7 @@ and r10); the flow's own timing and the own scripts are from the same build.
 | coverage | 90% lines and branches | 100%, 100% | passed | passed |
 | mutants (default draw) | 85% all, 70% control | 90% all, 100% control | passed | passed |
 | equivalence, LVS, crossings | pass | pass | pass; eqcheck proves the changed layout equal to the changed RTL | pass; eqcheck proves the changed layout equal to the changed RTL |
-| DRC | kit deck with its extra rules, no waiver | no marker (3,648 s) | no marker (3,688 s) | no marker (3,723 s) |
+| DRC | kit deck with its extra rules, no waiver | no marker | no marker | no marker |
 | own scripts | pass | floorplan, spare check (every stage, and its failing self-test), insertion, reset, scan (16 chains, 11,980 flops), equivalence, four mutant proofs | cell count (and its failing self-test), insertion, reset, scan (11,989 flops), equivalence, timing of both | layer and wire comparison (and its failing self-test), insertion at both corners, reset, scan, equivalence, timing of both |
 
 ## What is closed and what is open
