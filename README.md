@@ -222,7 +222,7 @@ together were stopped by the kernel's out-of-memory killer (each run's own
 process holds up to 13 GB, and the DRC deck's sessions about as much again).
 A complete run of the three took 3 hours 18 minutes on fifteen cores
 (run r11: 13 minutes to build, then 61 to 62 minutes of the sign-off command a
-revision, an hour of it in the kit's extra DRC rules); with the DRC deck's time
+revision, most of it in the kit's extra DRC rules); with the DRC deck's time
 varying as it did in release 1.0 (2 to 4 hours for two revisions), expect 3 to
 4.5 hours. The own scripts are, for the base, the
 floorplan and utilization check, the insertion report, the spare check of every
