@@ -307,7 +307,8 @@ Own checks
 
 The four-state reset simulation, the scan shift simulation through every chain
 and the equivalence check of the flow's netlist are described in the tool
-notes and run from the Makefile.
+notes under ``tools/`` and run from the Makefile. The tools that run each step
+are named only there.
 
 Engineering-change revision
 ---------------------------
@@ -412,7 +413,7 @@ passes all twelve runs on the synthesized and the final netlist from three
 random starts and from all ones (24 of 24), its ``equiv`` and ``rtl`` checks
 pass, and so do the project's own checks: the four-state reset simulation of the
 changed RTL, the scan shift through all 16 chains (11,905 flops, 9 more than the
-base) and eqcheck's proof of the changed layout's netlist against the changed
+base) and the equivalence check of the changed layout's netlist against the changed
 RTL (``make eco-checks``).
 
 Metal-only revision
@@ -520,5 +521,5 @@ passes all twelve runs on the synthesized and the final netlist from three
 random starts and from all ones (24 of 24 items, 96 runs), its ``equiv`` and
 ``rtl`` checks pass, and so do the project's own checks: the four-state reset
 simulation of the changed RTL, the scan shift through all 16 chains (11,980
-flops) and eqcheck's proof of the changed layout's netlist against the changed
+flops) and the equivalence check of the changed layout's netlist against the changed
 RTL (``make metal-checks``).

@@ -48,7 +48,7 @@ fanout limit of 8, for example::
    spare_apb_flop2            clk   clknet_leaf_22_clk_tap_output_out (5 sinks)
 
 The scan shift simulation passes through all 16 chains with the spare flops on
-them (11,980 flops, longest chain 774), and eqcheck proves the routed netlist
+them (11,980 flops, longest chain 774), and the equivalence check proves the routed netlist
 with its spares equal to the RTL.
 
 Before and after

@@ -31,7 +31,7 @@ The worst setup path runs from the ``pwr_ready`` input port to the output FIFO
 scripts passed on this layout: the floorplan check (66.3% at the start of
 placement), the spare check of every stage and its failing self-test, the
 insertion report, the four-state reset simulation, the scan shift through all
-16 chains (11,980 flops, 84 of them spares) and eqcheck's proof of the routed
+16 chains (11,980 flops, 84 of them spares) and the equivalence check of the routed
 netlist against the RTL.
 
 .. list-table::

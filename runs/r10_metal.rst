@@ -79,7 +79,7 @@ Own scripts
 ``make metal-scripts`` passed on the changed layout: the comparison and its
 self-test, the insertion report at both corners, the four-state reset
 simulation of the changed RTL, the scan shift through all 16 chains (11,980
-flops), eqcheck's proof of the changed layout against the changed RTL, and the
+flops), the equivalence check of the changed layout against the changed RTL, and the
 routed timing of both revisions::
 
    base slow: worst slack max 0.137 tns max 0.000 worst slack min 0.202 tns min 0.000

@@ -77,7 +77,7 @@ and r10); the flow's own timing and the own scripts are from the same build.
 | testbench on RTL and netlists | all runs pass | 11 of 11; gate simulation 22 of 22 | 12 of 12; gate simulation 24 of 24 | 12 of 12; gate simulation 24 of 24 |
 | coverage | 90% lines and branches | 100%, 100% | passed | passed |
 | mutants (default draw) | 85% all, 70% control | 90% all, 100% control | passed | passed |
-| equivalence, LVS, crossings | pass | pass | pass; eqcheck proves the changed layout equal to the changed RTL | pass; eqcheck proves the changed layout equal to the changed RTL |
+| equivalence, LVS, crossings | pass | pass | pass; the equivalence check proves the changed layout equal to the changed RTL | pass; the equivalence check proves the changed layout equal to the changed RTL |
 | DRC | kit deck with its extra rules, no waiver | no marker | no marker | no marker |
 | own scripts | pass | floorplan, spare check (every stage, and its failing self-test), insertion, reset, scan (16 chains, 11,980 flops), equivalence, four mutant proofs | cell count (and its failing self-test), insertion, reset, scan (11,989 flops), equivalence, timing of both | layer and wire comparison (and its failing self-test), insertion at both corners, reset, scan, equivalence, timing of both |
 
@@ -101,11 +101,11 @@ Closed:
   Metal-only revision), the model and the tests as patches in `metal/`, the
   scripted stage on the base's routed database with the list of spares used and
   nets rewired, the comparison of every layer with the base and its failing
-  self-test, eqcheck's proof of the changed layout against the changed RTL, and
+  self-test, the equivalence check of the changed layout against the changed RTL, and
   the insertion report at both corners (runs r10 and r11);
 - both mutant draws on the base and changed RTL meet the bars (27 of 30 overall
   in each; 20 of 20 and 16 of 20 in control), with four survivors of the second
-  draw now caught by a run and one more proved by eqcheck;
+  draw now caught by a run and one more proved by the equivalence check;
 - the hand-off views of the three revisions by make, with each Liberty model
   read back at a small top at both corners beside the block's own timing
   (`make views-readback`, integration notes);
@@ -136,7 +136,7 @@ Open, and weaknesses found:
   proved: the reset value of a lane's `product_valid` in the default draw, and
   six of the `--seed 7` draw (a lane's tail bins, its `coef_valid` reset and
   `product_valid` enable, a coefficient copy's idle row counter, the output FIFO
-  written during reset, and an unreset synchronizer stage). eqcheck does not
+  written during reset, and an unreset synchronizer stage). The equivalence check does not
   prove them, because each is hidden by an input rule over several cycles.
 - The interface specification says that an APB access whose setup phase the APB
   side did not see ends with `apb_pslverr`, also one that began while the APB
