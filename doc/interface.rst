@@ -746,7 +746,7 @@ What each reset does
      - low during the reset
    * - ``apb_pready``
      - low while the APB side sees the core in reset
-     - low during the reset
+     - low until the APB side leaves reset (see APB transfers and resets)
      - low
 
 Beats taken in the few cycles before the core sees ``rst_n`` are lost with the
@@ -768,25 +768,64 @@ with them. After an APB reset it carries the reset values.
 APB transfers and resets
 ------------------------
 
-``apb_pready`` is low while the APB side sees either reset. A transfer that
-ended before the APB side saw the reset is complete. Otherwise:
+The APB side is in reset while it sees either reset, and resets that overlap
+there make one period. ``apb_pready`` is low for the whole period, and no setup
+phase is taken in it. After ``presetn`` the APB side takes the core to be in
+reset until it has sampled the core's reset state again through its
+synchronizer, so it leaves reset 2 pclk cycles after it sees ``presetn`` end, at
+most 6 pclk cycles after the pin rises. After ``rst_n`` alone it leaves reset
+when it sees ``rst_n`` end.
 
-* a transfer in progress when the APB side sees a core reset ends after that
-  reset with one cycle of ``apb_pready`` = 1 and ``apb_pslverr`` = 1,
-* after ``presetn`` the APB side answers any access cycle whose setup phase it
-  did not see with ``apb_pslverr`` = 1, which covers a transfer that the reset
-  interrupted and one that began while the APB side was in reset,
-* a transfer that begins during a core reset alone waits and is then served
-  normally, after the refresh if it is a settings write,
-* a transfer whose setup phase comes after the APB side has left reset is served
-  normally.
+A transfer is answered by the cycle in which it began, counted against that
+period, in the same way for both resets.
 
-A settings write that a core reset interrupts leaves its register with the old
-or the new value, and the refresh gives the core what the register then reads.
-A ``COEF_WRITE`` that a core reset interrupts leaves its row with the old or the
-new contents. A ``COEF_WRITE`` that an APB reset interrupts leaves the table
-undefined, and it must be loaded again. Software repeats every transfer that
-ended with ``apb_pslverr``.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 60
+
+   * - transfer
+     - outcome
+   * - ended before the APB side entered reset
+     - complete
+   * - open in the first pclk cycle of the reset, also when that cycle is its
+       setup phase
+     - interrupted. It ends in the second pclk cycle after the APB side leaves
+       reset with ``apb_pready`` = 1 and ``apb_pslverr`` = 1, and changes no
+       register.
+   * - setup phase in a later cycle of the reset, including the cycles after
+       the pin has risen and before the APB side leaves reset
+     - waits and is served normally. The first pclk cycle after the reset acts
+       as its setup phase, so a read ends in the second cycle after the reset
+       with the register's value, and a settings write waits for the refresh
+       and then for its own handshake.
+   * - setup phase after the APB side has left reset
+     - served normally
+
+Only a transfer that was open when the reset began ends with an error, because
+the reset clears what the APB side had already done for it, such as a handshake
+in flight. A transfer whose setup phase falls in the reset loses nothing, since
+APB holds its address, direction and write data stable until it ends. Refusing
+it would fail a legal transfer that a master starts just after the pin rises,
+before the APB side has seen the end of the reset.
+
+The APB side remembers an interrupted transfer only while ``apb_psel`` stays
+high. A master that drops ``apb_psel`` during the reset, as one reset together
+with the block does, abandons the transfer, and its next transfer is answered by
+the table. A transfer that begins during a core reset and is still waiting when
+``presetn`` falls began inside the period, so it is served normally after both
+resets.
+
+The register rules apply in the cycle that acts as the setup phase.
+``STATUS.IDLE`` still reads 0 in that cycle, so a ``COEF_WRITE`` set up during a
+reset ends with ``apb_pslverr`` and changes nothing. Software waits for ``IDLE``
+before it loads coefficients after a reset.
+
+A transfer that ends with ``apb_pslverr`` changes no register. A settings write
+that a core reset interrupts may already have reached the core, and the refresh
+then gives the core the register's old value. A ``COEF_WRITE`` that a core reset
+interrupts leaves its row with the old or the new contents. A ``COEF_WRITE`` that
+an APB reset interrupts leaves the table undefined, and it must be loaded again.
+Software repeats every transfer that ended with ``apb_pslverr``.
 
 Minimum reset length
 --------------------
