@@ -18,7 +18,7 @@ LAYOUT_DEF ?= $(firstword $(wildcard $(RESULTS)/final.def $(RESULTS)/6_final.def
 CHECK_NETLIST ?= $(CHECKS)/layout.v
 LAYOUT_NETLIST = $(if $(filter $(CHECKS)/layout.v,$(CHECK_NETLIST)),layout-netlist)
 
-.PHONY: checks reset-x scan-flush equiv layout-netlist
+.PHONY: checks reset-x apb-reset apb-reset-selftest scan-flush equiv layout-netlist
 
 checks: reset-x scan-flush equiv
 
@@ -28,6 +28,34 @@ reset-x:
 	printf '%s\n' $(PROJECT)/tb/cf_reset_x_tb.sv $(addprefix $(RTL_ROOT)/,$(DESIGN_FILES)) $(KIT_MODELS) > $(CHECKS)/reset_x/files.f
 	$(PROJECT)/tools/sim_check.sh "RESET X" $(CHECKS)/reset_x/sim.log 600 \
 		$(POPPY) sim -f $(CHECKS)/reset_x/files.f --top cf_reset_x_tb -nospecify --timescale 1ns/1ps --threads 1
+
+# APB transfers against each reset, on the rtl
+apb-reset:
+	mkdir -p $(CHECKS)/apb_reset
+	printf '%s\n' $(PROJECT)/tb/cf_apb_reset_tb.sv $(addprefix $(RTL_ROOT)/,$(DESIGN_FILES)) $(KIT_MODELS) > $(CHECKS)/apb_reset/files.f
+	$(PROJECT)/tools/sim_check.sh "APB RESET" $(CHECKS)/apb_reset/sim.log 300 \
+		$(POPPY) sim -f $(CHECKS)/apb_reset/files.f --top cf_apb_reset_tb -nospecify --timescale 1ns/1ps --threads 1
+
+# the same bench on a copy of the APB block whose interrupted flag is also set by an access that
+# opens during a reset, where the bench must report its own failure
+APB_SELFTEST = $(CHECKS)/apb_reset_selftest
+apb-reset-selftest:
+	rm -rf $(APB_SELFTEST)
+	mkdir -p $(APB_SELFTEST)
+	sed 's/interrupted <= apb_psel & (interrupted | ~pclk_end_rst_late);/interrupted <= apb_psel;/' \
+		$(RTL_ROOT)/rtl/cf_apb.sv > $(APB_SELFTEST)/cf_apb.sv
+	grep -q 'interrupted <= apb_psel;' $(APB_SELFTEST)/cf_apb.sv \
+		|| { echo "apb reset selftest: the interrupted flag was not found in cf_apb.sv"; exit 1; }
+	printf '%s\n' $(PROJECT)/tb/cf_apb_reset_tb.sv \
+		$(foreach file,$(DESIGN_FILES),$(if $(filter rtl/cf_apb.sv,$(file)),$(APB_SELFTEST)/cf_apb.sv,$(RTL_ROOT)/$(file))) \
+		$(KIT_MODELS) > $(APB_SELFTEST)/files.f
+	$(PROJECT)/tools/sim_check.sh "APB RESET" $(APB_SELFTEST)/sim.log 300 \
+		$(POPPY) sim -f $(APB_SELFTEST)/files.f --top cf_apb_reset_tb -nospecify --timescale 1ns/1ps --threads 1 \
+		> $(APB_SELFTEST)/check.log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ]; then echo "apb reset selftest: the bench passed the changed APB block"; exit 1; fi; \
+		grep -q '^APB RESET FAIL: [0-9]* of [0-9]* checks' $(APB_SELFTEST)/sim.log \
+			|| { cat $(APB_SELFTEST)/check.log; echo "apb reset selftest: the bench did not reach its verdict"; exit 1; }; \
+		echo "apb reset selftest: $$(grep -h '^APB RESET FAIL' $(APB_SELFTEST)/sim.log), as it must"
 
 # netlist of the layout
 layout-netlist:
