@@ -310,6 +310,57 @@ and the equivalence check of the flow's netlist are described in the tool
 notes under ``tools/`` and run from the Makefile. The tools that run each step
 are named only there.
 
+APB transfers across resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench ``cf_apb_reset_tb`` is written from the interface specification,
+section APB transfers and resets. It keeps the streams idle, holds one reset at
+a time low for its minimum length of 8 pclk cycles, and starts single transfers
+with their setup phase in a chosen pclk cycle. Every write is read back over APB,
+and ``apb_pready`` must be known, and low whenever the APB side must see a
+reset. ``make apb-reset`` runs it in the simulator on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - case
+     - transfers and expected answer
+   * - setup phase in the reset or just after it
+     - a read of ``THRESH2`` and a write of ``THRESH1`` set up in each pclk
+       cycle from the fifth after the pin falls to the eighth after it rises
+       (``presetn``), and from the seventh after the fall to the tenth after the
+       rise (``rst_n``). No ``apb_pslverr``, the read returns the register (its
+       reset value after ``presetn``, the programmed one after ``rst_n``) and the
+       write reads back. Reads that the reset hid end together in the second
+       cycle after the APB side leaves reset, later reads one cycle after their
+       setup phase. That cycle must lie inside the sweep and within 6 pclk
+       cycles of the pin rise (7 for ``rst_n``, from 4 clk plus 4 pclk).
+   * - open when the pin falls
+     - a ``THRESH1`` write with the pin falling in its setup phase or its first
+       access cycle, for each reset. ``apb_pslverr`` = 1 in the same cycle as
+       the hidden reads, and ``THRESH1`` reads its reset value after
+       ``presetn`` and its old value after ``rst_n``.
+   * - abandoned, both resets, ``COEF_WRITE``
+     - a write whose ``apb_psel`` drops during ``presetn``, then a write set up
+       in the reset, which is served. A read set up during ``rst_n`` that still
+       waits when ``presetn`` falls, served after both. A ``COEF_WRITE`` set up
+       during ``presetn`` ends with ``apb_pslverr``, one after ``IDLE`` does not.
+
+On the RTL of all three revisions the bench passes 263 checks in 55 trials in
+under a second. The APB side left reset in the fifth pclk cycle after the pin
+rose for ``presetn`` and in the third for ``rst_n``, and an interrupted write
+ended one cycle later. ``make apb-reset-selftest`` runs the bench on a copy of
+the APB block whose ``interrupted`` flag is also set by a transfer that opens
+during a reset, and passes only if the bench reports its own failure. It
+reports 39 of 290 checks failed, the first at the read set up 3 cycles before
+the ``presetn`` pin rises. Two more changes made by hand also fail the bench: the
+flag never set (12 checks) and the flag kept when ``apb_psel`` drops in the
+reset (2 checks, the abandoned write). A copy without the reset mask on
+``apb_pready`` passes, because it differs at the port only in the first cycle of
+a reset, whose place the specification leaves open. Both targets run in CI and
+among the base's own scripts.
+
 Engineering-change revision
 ---------------------------
 
