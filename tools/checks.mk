@@ -103,3 +103,18 @@ equiv: $(CHECKS)/equiv/synth.v $(LAYOUT_NETLIST)
 		verdict=$$(grep -o 'Verdict: .*' $(CHECKS)/equiv/run/eqcheck.out | tail -n 1 | cut -c 1-300); \
 		if [ $$status -eq 0 ]; then echo "EQUIV PASS: $$verdict"; \
 		else echo "EQUIV FAIL (exit $$status): $${verdict:-no verdict, see $(CHECKS)/equiv/run/eqcheck.out}"; exit 1; fi
+
+# phases of the workload run and the load rates of register groups, on the rtl
+# The run is the bench's workload with a second top that watches it, and must pass.
+POWER_PHASES = $(CHECKS)/power_phases
+.PHONY: power-phases
+power-phases:
+	mkdir -p $(POWER_PHASES)
+	printf '%s\n' $(PROJECT)/tb/cf_tb_pkg.sv $(PROJECT)/tb/cf_tb.sv $(PROJECT)/tb/cf_power_window.sv \
+		$(addprefix $(RTL_ROOT)/,$(DESIGN_FILES)) $(KIT_MODELS) > $(POWER_PHASES)/files.f
+	cd $(PROJECT) && timeout 900 $(POPPY) sim -f $(POWER_PHASES)/files.f --top cf_tb --top cf_power_window -nospecify \
+		--timescale 1ns/1ps --threads 1 +test=workload > $(POWER_PHASES)/sim.log 2>&1 \
+		|| { tail -n 5 $(POWER_PHASES)/sim.log; echo "power phases: the workload run failed"; exit 1; }
+	grep -q '^BENCH PASS' $(POWER_PHASES)/sim.log || { echo "power phases: no BENCH PASS in $(POWER_PHASES)/sim.log"; exit 1; }
+	grep '^WINDOW\|^LOADS' $(POWER_PHASES)/sim.log > $(POWER_PHASES)/phases.txt
+	cat $(POWER_PHASES)/phases.txt
