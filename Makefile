@@ -14,7 +14,8 @@ include tools/metal.mk
 .DEFAULT_GOAL := ci
 .PHONY: ci cases model-test bench early place route check-floorplan layout-check signoff signoff-base signoff-eco \
 	signoff-metal signoff-command-base signoff-command-eco signoff-command-metal \
-	own-scripts-base own-scripts-eco own-scripts-metal signoff-scripts eco-scripts metal-scripts eco-picture spare-picture insertion-fast ir-600
+	own-scripts-base own-scripts-eco own-scripts-metal signoff-scripts eco-scripts metal-scripts eco-picture spare-picture insertion-fast ir-600 \
+	power-table
 
 # generated test inputs (committed)
 cases:
@@ -189,3 +190,37 @@ metal-scripts:
 		$(MAKE) $$target > build/signoff/$$target.log 2>&1 && echo "$$target: pass" || { echo "$$target: FAIL (build/signoff/$$target.log)"; status=1; }; \
 	done; \
 	exit $$status
+
+# power of the workload by class, unit and register group, over the whole run and over the
+# table load and the traffic alone, on the routed layout
+# The two phases are windows of the same run, at the times that power-phases reads off the rtl.
+POWER_TABLE = build/power
+POWER_CONFIG ?= $(CONFIG)
+POWER_NETLIST ?= $(RESULTS)/6_final.v
+power-table: power-phases
+	mkdir -p $(POWER_TABLE)
+	phases=$(POWER_PHASES)/phases.txt; \
+	load_from=$$(awk '/first_coef_write_ns/ {print $$5}' $$phases); load_to=$$(awk '/last_coef_write_ns/ {print $$7}' $$phases); \
+	traffic_from=$$(awk '/first_beat_ns/ {print $$5}' $$phases); traffic_to=$$(awk '/last_word_ns/ {print $$5}' $$phases); \
+	[ -n "$$load_from" ] && [ -n "$$load_to" ] && [ -n "$$traffic_from" ] && [ -n "$$traffic_to" ] \
+		|| { echo "power table: phase times missing from $$phases"; exit 1; }; \
+	for window in load:$$load_from:$$load_to traffic:$$traffic_from:$$traffic_to; do \
+		IFS=: read name from to <<< "$$window"; \
+		sed "s/^\[power.sources\]/[power]\nfrom_ns = $$from\nto_ns = $$to\n\n[power.sources]/" $(POWER_CONFIG) \
+			> $(POWER_TABLE)/$$(basename $(POWER_CONFIG) .toml)_$$name.toml; \
+		grep -q "^from_ns = $$from" $(POWER_TABLE)/$$(basename $(POWER_CONFIG) .toml)_$$name.toml \
+			|| { echo "power table: no [power.sources] table to window in $(POWER_CONFIG)"; exit 1; }; \
+	done
+	status=0; \
+	$(SIGNOFF) run $(POWER_CONFIG) --only power -j 4 --out build/signoff/power_whole > $(POWER_TABLE)/whole.log 2>&1 & whole=$$!; \
+	for name in load traffic; do \
+		$(SIGNOFF) run $(POWER_TABLE)/$$(basename $(POWER_CONFIG) .toml)_$$name.toml --only power -j 4 \
+			--out build/signoff/power_$$name > $(POWER_TABLE)/$$name.log 2>&1 & \
+	done; \
+	wait $$whole || status=1; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h '^figures\|note: activity is counted' $(POWER_TABLE)/whole.log $(POWER_TABLE)/load.log $(POWER_TABLE)/traffic.log; \
+	[ $$status -eq 0 ] || { echo "power table: a power run failed, see $(POWER_TABLE)/*.log"; exit 1; }
+	python3 scripts/power_table.py $(POWER_NETLIST) whole=build/signoff/power_whole load=build/signoff/power_load \
+		traffic=build/signoff/power_traffic > $(POWER_TABLE)/table.txt
+	cat $(POWER_TABLE)/table.txt $(POWER_PHASES)/phases.txt
