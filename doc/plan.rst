@@ -1185,3 +1185,350 @@ printed in the tree step's log and recorded with each run. The new flops join th
 existing scan chains, next to the register that they sit beside. The change is
 proved equivalent to the changed RTL and signed off again against the same
 limits, as the revision ``balcarce_cf_eco``.
+
+Power
+=====
+
+The specification's budget is at most 90 mW on the bench workload, at the
+typical corner and the signed-off period. Release 1.1 signs off at 100.05 mW.
+The figure is the average over the whole workload run, which has two phases
+(``make power-phases``, on the RTL):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - phase
+     - time
+     - clk cycles
+     - activity
+   * - table load
+     - 0.8 to 186.6 us
+     - 23,857
+     - 512 coefficient rows over APB (3,594 APB accesses). The core waits with
+       its clocks running, and the lane, estimator and capture gates are shut.
+   * - traffic
+     - 187.2 to 347.5 us
+     - 20,525
+     - nine segments at full rate with ``pwr_ready`` high, 4,608 output words
+       and 16.0 lane cycles a pixel
+
+The run ends at 347.7 us, so the table load holds 53% of the window and traffic
+46%. A register on a free-running clock is clocked through both phases, and one
+behind a unit gate only in traffic.
+
+Measured power of release 1.1
+-----------------------------
+
+The tables below come from run r12 (``make power-table`` on the routed layout of
+release 1.1, rebuilt from its commit). The whole-run figure is the sign-off
+power check. The two phases are the same run, with the check's activity window
+set to each phase. Same netlist, parasitics and typical corner.
+
+.. list-table:: Power by class (mW)
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - class
+     - cells
+     - whole run
+     - table load
+     - traffic
+   * - registers
+     - 11,980
+     - 44.07
+     - 19.94
+     - 69.84
+   * - clock buffers and gates
+     - 2,615
+     - 19.66
+     - 12.22
+     - 28.35
+   * - combinational
+     - 123,353
+     - 25.19
+     - 0.36
+     - 54.14
+   * - SRAMs
+     - 14
+     - 11.12
+     - 0.13
+     - 47.82
+   * - total
+     -
+     - 100.05
+     - 32.65
+     - 200.16
+
+The traffic phase alone draws 200.16 mW and the idle core with its clocks
+running 32.65 mW. These two figures have no target. Their macro parts do not
+add up to the whole run: 0.13 mW over the table load and 47.82 mW over traffic
+make 7.69 uJ, where the whole run gives the SRAMs 3.87 uJ. The standard cells
+add up within 3%. The windowed SRAM figure is therefore not used here.
+
+.. list-table:: Clock network (mW)
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - part
+     - cells
+     - whole run
+     - table load
+     - traffic
+   * - trunk, taps, SRAM drivers and branch pads
+     - 258
+     - 1.96
+     - 1.96
+     - 1.96
+   * - buffers behind the taps (free-running)
+     - 704
+     - 9.81
+     - 9.81
+     - 9.81
+   * - gates, their branch heads and the buffers behind them
+     - 1,574
+     - 7.48
+     - 0.03
+     - 16.16
+   * - ``pclk`` tree
+     - 79
+     - 0.42
+     - 0.42
+     - 0.42
+
+.. list-table:: Power by unit over the whole run (mW)
+   :header-rows: 1
+   :widths: 24 12 16 16 16 16
+
+   * - unit
+     - flops
+     - registers
+     - combinational
+     - SRAMs
+     - total
+   * - lanes (4)
+     - 5,948
+     - 18.90
+     - 20.26
+     -
+     - 39.17
+   * - coefficient copies (2)
+     - 878
+     - 4.35
+     - 0.60
+     - 9.70
+     - 14.66
+   * - estimator
+     - 1,393
+     - 4.46
+     - 3.26
+     -
+     - 7.71
+   * - output stage
+     - 1,112
+     - 6.13
+     - 0.10
+     -
+     - 6.23
+   * - ensemble pairs (4)
+     - 1,132
+     - 3.61
+     - 0.48
+     - 1.42
+     - 5.52
+   * - corner turn
+     - 662
+     - 3.39
+     - 0.20
+     -
+     - 3.60
+   * - APB block
+     - 650
+     - 1.96
+     - 0.10
+     -
+     - 2.06
+   * - IQ input
+     - 115
+     - 0.79
+     - 0.16
+     -
+     - 0.95
+   * - spare cells
+     - 84
+     - 0.47
+     - 0.01
+     -
+     - 0.48
+
+Combinational cells carry no unit in the flat netlist. Each takes the unit of
+the nearest register or SRAM that it feeds. The clock network is not split by
+unit.
+
+The register groups that the recovery works on are listed below. The clocked
+share is the share of clk cycles with an edge at the group's clock pins, from
+the workload's activity. The load rate is the share of cycles in which the
+group takes new data, counted on the RTL (``make power-phases``).
+
+.. list-table:: Register groups (run r12)
+   :header-rows: 1
+   :widths: 30 8 16 10 12 12 12
+
+   * - group
+     - flops
+     - clock
+     - whole run (mW)
+     - clocked, load / traffic
+     - load rate, load / traffic
+     - Q toggles a cycle, traffic
+   * - output FIFO (``u_output.memory``)
+     - 1,024
+     - ``clk``
+     - 5.65
+     - 1 / 1
+     - 0 / 0
+     - 0
+   * - corner turn pair samples
+     - 512
+     - ``clk``
+     - 2.55
+     - 1 / 1
+     - 0 / 0.112 each half
+     - 0.055
+   * - copies' write data (``macro_write_data``)
+     - 384
+     - ``clk``
+     - 1.79
+     - 1 / 1
+     - 0.021 / 0
+     - 0
+   * - pairs' selected data
+     - 256
+     - ``clk``
+     - 1.44
+     - 1 / 1
+     - 0 / 0.225
+     - 0.128
+   * - pairs' write data (``write_data_pin``)
+     - 256
+     - ``clk``
+     - 1.33
+     - 1 / 1
+     - 0 / 0.225
+     - 0.111
+   * - APB block's coefficient row (``coef_load_data``)
+     - 192
+     - ``clk``
+     - 0.88
+     - 1 / 1
+     - 0.021 / 0
+     - 0
+   * - lanes' tail and head samples
+     - 2,048
+     - lane gate
+     - 4.26
+     - 0 / 0.899
+     - 0 / 0.056 each
+     - 0.028
+   * - lanes' upper coefficient half
+     - 384
+     - lane gate
+     - 1.19
+     - 0 / 0.899
+     - 0 / 0.898
+     - 0.218
+   * - lanes' back half (rows, halves, squares, sum, result)
+     - 1,436
+     - lane gate
+     - 4.10
+     - 0 / 0.899
+     - see the RTL
+     - 0.01 to 0.23
+   * - estimator window and odd samples
+     - 448
+     - estimator gate
+     - 1.22
+     - 0 / 0.898
+     - see the RTL
+     - 0.06 to 0.31
+
+Every register costs about 3.7 uW on average over the run, and a register that
+is clocked with no data change about 5.5 uW, almost all of it at the clock pin.
+The buffers behind the taps add about 2.7 uW for each of the 3,588 flops on
+free-running ``clk``, and the buffers behind the gates about 0.9 uW for each of
+the 7,981 gated flops.
+
+Measures
+--------
+
+The registers on free-running clocks are gated first, because they are clocked
+through the table load as well. Then come the traffic groups whose load rate is
+far below their gate's open share. The saving of each group is its register and
+buffer power times the share of clocked cycles that the new gate removes.
+
+.. list-table:: Expected savings over the whole run
+   :header-rows: 1
+   :widths: 36 12 16 36
+
+   * - measure
+     - flops
+     - saving (mW)
+     - gate enable
+   * - output FIFO, one gate per eight entries
+     - 1,024
+     - 8.3
+     - merge valid with the write pointer's upper bits
+   * - copies' write data
+     - 384
+     - 2.8
+     - the row load
+   * - pairs' write data and selected data
+     - 512
+     - 3.7
+     - the write request and the capture
+   * - corner turn pair samples, one gate per half
+     - 512
+     - 3.7
+     - the two distribution stages
+   * - lanes' tail and head samples
+     - 2,048
+     - 5.8
+     - the pixel load and the head load
+   * - lanes' upper coefficient half and back half
+     - 1,820
+     - up to 3.3
+     - the stage valids, where they load one cycle in two or less
+   * - estimator held stages
+     - about 450
+     - 1.2
+     - the stage valids
+   * - sizing recovery with a setup margin of 0.1 ns, stream ports left out
+     -
+     - counted only from a sign-off run
+     -
+
+The free-running groups give about 18.5 mW and the traffic groups up to about
+10 mW, against the 10.05 mW that the budget needs. These are estimates from the
+table: the tree builder rebuilds the buffers behind each gate, and a gate's own
+cells, its branch head and its pads cost about 0.1 mW. The APB block's
+coefficient row is a free-running group of the same kind and is left as it is,
+because the engineering change and the metal-only change patch that file.
+
+Rules for the new gates:
+
+* A gate has at least about 32 flops behind it and is placed beside them by the
+  trunk script. Each gate hangs on ``clk``, so that the trunk script finds it and
+  the branch balance pads its branch to the latest one.
+* The enable is a registered condition of the same unit. The FIFO's push
+  depends on ``pwr_ready`` on the block's worst path, so its gates take a
+  registered superset and push stays the data enable.
+* The synchronized reset and ``scan_en`` open every gate. Spare flops stay on
+  the ungated ``clk`` and ``pclk`` nets.
+* Insertion stays at most 3.0 ns at every flop and macro clock pin, with the
+  SRAM lead, the port registers' spread and the fast-corner hold of release 1.1.
+* Cycle behaviour at every port is unchanged, so the model, the test cases and
+  the testbench stay as they are.
+
+The APB block is held by a placement region near its north-edge pins, because
+the placer moved it 640 um south in release 1.1 (run r09), at a cost of 73 ps on
+the path from ``pwr_ready`` into the output stage.

@@ -107,6 +107,15 @@ area, macros included. A dash marks a stage that the run did not reach.
      - 73
      - 0
      - 3.731, 3.733, 3.734 (changed RTL)
+   * - r12
+     - bd03fab
+     - power table of release 1.1's routed layout: whole run, table load and traffic windows of the power check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -133,6 +142,8 @@ Records
   it used, the comparison with the base, and its sign-off.
 * ``r11_release.rst``: release 1.1, one ``make signoff`` of the three revisions
   from a clean clone, its time, and the ``--release`` runs.
+* ``r12_power_table.rst``: the power of release 1.1's workload by class, unit and
+  register group, over the whole run and each phase.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded for the
 three revisions in run r11 (the base's and the change's equal those of run
