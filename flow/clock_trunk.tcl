@@ -186,9 +186,10 @@ foreach {name insts parent} $macro_drivers {
 
 # clock gates
 # Each gate moves to the middle of its registers and drives one buffer there, from which the
-# tree builder fans out. The gate itself hangs on the nearest trunk node with a free output,
-# so that its branch is no deeper than a tap's. A gate in the ensemble field takes its own
-# channel's node, because no clock wire can cross the macros' Metal4 bars upright.
+# tree builder fans out. The gate hangs on the nearest trunk node, so that its branch is no
+# deeper than a tap's, or where that node has no free output for all of its gates, on a feed
+# buffer off that node in the middle of up to eight of them. A gate in the ensemble field takes
+# its own channel's node, because no clock wire can cross the macros' Metal4 bars upright.
 proc fanout {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -200,6 +201,7 @@ proc fanout {net} {
 set node_place {}
 foreach {name x y parent} $trunk { dict set node_place $name [list $x $y] }
 set gated_nets {}
+set node_gates {}
 foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
     set loads {}
@@ -222,7 +224,7 @@ foreach gate $gates {
     set best_distance 1e12
     set in_field [expr {$x < $field_x_end}]
     dict for {node place} $node_place {
-        if {$node eq "root" || [fanout [dict get $node_net $node]] >= 8} continue
+        if {$node eq "root"} continue
         if {$in_field != [string match channel* $node]} continue
         set distance [expr {$in_field ? abs($y - [lindex $place 1]) : abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
         if {$distance < $best_distance} {
@@ -230,9 +232,41 @@ foreach gate $gates {
             set best_distance $distance
         }
     }
-    [$gate findITerm CLK] connect [dict get $node_net $best]
-    utl::info FLW 943 [format "clock gate %s on trunk node %s, %d registers around (%.0f, %.0f)" \
-        [$gate getName] $best [llength $loads] $x $y]
+    dict lappend node_gates $best [list $gate $x $y [llength $loads]]
+}
+
+# gates to their nodes, through feed buffers where a node lacks outputs
+dict for {node entries} $node_gates {
+    set net [dict get $node_net $node]
+    set free [expr {8 - [fanout $net]}]
+    if {[llength $entries] <= $free} {
+        foreach entry $entries {
+            lassign $entry gate x y count
+            [$gate findITerm CLK] connect $net
+            utl::info FLW 943 [format "clock gate %s on trunk node %s, %d registers around (%.0f, %.0f)" \
+                [$gate getName] $node $count $x $y]
+        }
+        continue
+    }
+    set feeds [expr {([llength $entries] + 7) / 8}]
+    if {$feeds > $free} {
+        utl::error FLW 944 "trunk node $node has $free free outputs for [llength $entries] clock gates"
+    }
+    set entries [lsort -real -index 2 [lsort -real -index 1 $entries]]
+    set size [expr {([llength $entries] + $feeds - 1) / $feeds}]
+    for {set index 0} {$index < $feeds} {incr index} {
+        set part [lrange $entries [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $part { lindex $entry 1 }]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $part { lindex $entry 2 }]] / [llength $part]}]
+        set feed [new_buffer $trunk_cell "clk_trunk_${node}_gates$index" $x [expr {$y + 6}] $net]
+        lappend trunk_insts $feed
+        foreach entry $part {
+            lassign $entry gate gate_x gate_y count
+            [$gate findITerm CLK] connect [[$feed findITerm X] getNet]
+            utl::info FLW 943 [format "clock gate %s on feed buffer %s of trunk node %s, %d registers around (%.0f, %.0f)" \
+                [$gate getName] [$feed getName] $node $count $gate_x $gate_y]
+        }
+    }
 }
 
 # sinks to taps
