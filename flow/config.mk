@@ -34,6 +34,7 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export REMOVE_ABC_BUFFERS = 1
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/first_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/spares_place.tcl
 export PLACE_DENSITY = 0.70

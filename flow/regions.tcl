@@ -1,6 +1,8 @@
 # placement region of the APB block, beside the macros' 10 um halo
 # The block is held at the north end of the spine, under its pins. Left free, placement pulled
-# it 640 um south beside pwr_ready, where it pushed the output stage off that port's path.
+# it 640 um south beside pwr_ready, where it pushed the output stage off that port's path. The
+# region is made before the first global placement, because the scan chains are stitched by
+# place after it.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
