@@ -282,6 +282,7 @@ module balcarce_cf #(
   cf_output #(.LANES(LANES)) u_output (
     .clk          (clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .result_valid (result_valid),
     .result_word  (result_word),
     .pair_start   (pair_start),

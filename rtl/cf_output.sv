@@ -3,6 +3,7 @@ module cf_output #(
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
   input  logic [LANES-1:0]    result_valid,
   input  logic [LANES*32-1:0] result_word,
   input  logic                pair_start,
@@ -18,7 +19,7 @@ module cf_output #(
   logic        merge_valid;
   logic [31:0] merge_word;
   logic [31:0] merge_next;
-  logic [31:0] memory [DEPTH];
+  logic [31:0] memory_word [DEPTH];
   logic [4:0]  write_pointer;
   logic [4:0]  read_pointer;
   logic [5:0]  memory_count;
@@ -59,21 +60,47 @@ module cf_output #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        memory[i] <= '0;
-      end
       write_pointer <= '0;
       read_pointer <= '0;
       memory_count <= '0;
     end else begin
       if (push) begin
-        memory[write_pointer] <= merge_word;
         write_pointer <= write_pointer + 5'd1;
       end
       if (from_memory) begin
         read_pointer <= read_pointer + 5'd1;
       end
       memory_count <= memory_count + {5'd0, push} - {5'd0, from_memory};
+    end
+  end
+
+  // fifo memory
+  // Each block of eight entries has a gate that opens on merge_valid while the
+  // write pointer is in the block. push follows pwr_ready within the cycle, so it
+  // stays the data enable and never reaches a gate.
+  for (genvar b = 0; b < DEPTH / 8; b++) begin : g_block
+    logic        block_clk;
+    logic [31:0] memory [8];
+
+    cf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((merge_valid & (write_pointer[4:3] == 2'(b))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (block_clk)
+    );
+
+    always_ff @(posedge block_clk) begin
+      for (int e = 0; e < 8; e++) begin
+        if (rst) begin
+          memory[e] <= '0;
+        end else if (push & (write_pointer == 5'(8 * b + e))) begin
+          memory[e] <= merge_word;
+        end
+      end
+    end
+
+    for (genvar e = 0; e < 8; e++) begin : g_word
+      assign memory_word[8 * b + e] = memory[e];
     end
   end
 
@@ -85,7 +112,7 @@ module cf_output #(
     end else if (load_output) begin
       pwr_valid <= from_memory | bypass;
       if (from_memory) begin
-        pwr_data <= memory[read_pointer];
+        pwr_data <= memory_word[read_pointer];
       end else if (bypass) begin
         pwr_data <= merge_word;
       end
