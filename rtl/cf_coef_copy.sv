@@ -90,9 +90,20 @@ module cf_coef_copy (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_valid)
-      macro_write_data <= load_data;
+  // write data
+  // load_valid comes from a register of the APB block with no logic between,
+  // so it drives the gate directly
+  logic write_clk;
+
+  cf_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (load_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    macro_write_data <= load_data;
   end
 
   // macros
