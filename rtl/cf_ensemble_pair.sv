@@ -34,6 +34,8 @@ module cf_ensemble_pair (
   logic [63:0] capture_a;
   logic [63:0] capture_b;
   logic        select_b;
+  logic        select_load;
+  logic        select_clk;
 
   assign write_a = write_request & ~write_set;
   assign write_b = write_request & write_set;
@@ -127,12 +129,29 @@ module cf_ensemble_pair (
   end
 
   // set select
+  // selected_data loads only in the cycle after a capture and holds otherwise,
+  // because the corner turn samples it only then
   always_ff @(posedge clk) begin
     if (rst) begin
       select_b <= 1'b0;
-      selected_data <= '0;
+      select_load <= 1'b0;
     end else begin
       select_b <= capture_enable_b;
+      select_load <= capture_enable_a | capture_enable_b;
+    end
+  end
+
+  cf_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    if (rst) begin
+      selected_data <= '0;
+    end else begin
       selected_data <= select_b ? capture_b : capture_a;
     end
   end
