@@ -170,6 +170,7 @@ module balcarce_cf #(
   cf_corner_turn #(.LANES(LANES)) u_corner_turn (
     .clk                (clk),
     .rst                (core_rst),
+    .scan_en            (scan_en),
     .store              (store),
     .write_set          (write_set),
     .complete           (complete),

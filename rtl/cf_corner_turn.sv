@@ -3,6 +3,7 @@ module cf_corner_turn #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               store,
   input  logic               write_set,
   input  logic               complete,
@@ -178,21 +179,49 @@ module cf_corner_turn #(
   assign enable = staged_enable;
 
   // distribution registers
-  always_ff @(posedge clk) begin
+  // the even-firing words load at stage[4] and the odd ones at stage[5], each
+  // behind its own gate
+  logic         even_clk;
+  logic         odd_clk;
+  logic [255:0] even_words;
+  logic [255:0] odd_words;
+
+  cf_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (stage[4] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  cf_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (stage[5] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
     if (rst) begin
-      pair_samples <= '0;
+      even_words <= '0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (stage[4]) begin
-          pair_samples[64*k +: 32] <= selected_data[64*k +: 32];
-          pair_samples[256 + 64*k +: 32] <= selected_data[64*k + 32 +: 32];
-        end
-        if (stage[5]) begin
-          pair_samples[64*k + 32 +: 32] <= selected_data[64*k +: 32];
-          pair_samples[256 + 64*k + 32 +: 32] <= selected_data[64*k + 32 +: 32];
-        end
-      end
+      even_words <= selected_data;
     end
+  end
+
+  always_ff @(posedge odd_clk) begin
+    if (rst) begin
+      odd_words <= '0;
+    end else begin
+      odd_words <= selected_data;
+    end
+  end
+
+  // pixel 2j in the low half, firings in order
+  for (genvar k = 0; k < 4; k++) begin : g_firing_pair
+    assign pair_samples[64*k +: 32] = even_words[64*k +: 32];
+    assign pair_samples[64*k + 32 +: 32] = odd_words[64*k +: 32];
+    assign pair_samples[256 + 64*k +: 32] = even_words[64*k + 32 +: 32];
+    assign pair_samples[256 + 64*k + 32 +: 32] = odd_words[64*k + 32 +: 32];
   end
 
   // estimator and lane strobes
