@@ -123,7 +123,7 @@ spare-check:
 # one setup path of a routed layout at the slow corner, with the places of its cells, the
 # port's place and the centroids of units and spare clusters; run on two layouts to compare them
 TRACE_FROM ?= pwr_ready
-TRACE_TO ?= u_output.memory[12][4]$$_SDFFE_PP0P_/D
+TRACE_TO ?= u_output.g_block[1].memory[4][4]$$_SDFFE_PP0P_/D
 TRACE_GROUP ?= u_output.* u_apb.* u_iq_input.* spare_output_* spare_counters_* spare_apb_*
 TRACE_OUT ?= $(RUN_DIR)/path_trace
 .PHONY: path-trace
