@@ -7,6 +7,12 @@ synth = "build/flow/main/synth.v"
 def = "build/flow/main/results/ihp-sg13g2/balcarce_cf/base/final.def"
 gds = "build/flow/main/results/ihp-sg13g2/balcarce_cf/base/6_final.gds"
 
+# scan_en pulses across the falling edge of clk, against the model's words
+[[extra_bench]]
+top = "cf_gate_phase_tb"
+files = ["tb/cf_gate_phase_tb.sv"]
+plusargs = ["+test=gate_phase"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
