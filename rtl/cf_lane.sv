@@ -122,17 +122,10 @@ module cf_lane (
   logic         tail_binned;
   logic [5:0]   tail_bins;
   logic         load_head;
+  logic         pixel_taken;
+  logic         head_fill;
 
   assign load_head = pixel_load & (advance ? ~tail_valid : ~head_valid);
-
-  always_ff @(posedge lane_clk) begin
-    if (pixel_load)
-      tail_samples <= pixel_samples;
-    if (advance & tail_valid)
-      head_samples <= tail_samples;
-    else if (load_head)
-      head_samples <= pixel_samples;
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -148,6 +141,8 @@ module cf_lane (
       tail_shift  <= '0;
       tail_binned <= 1'b0;
       tail_bins   <= '0;
+      pixel_taken <= 1'b0;
+      head_fill   <= 1'b0;
     end else begin
       if (advance) begin
         head_valid  <= tail_valid | pixel_load;
@@ -185,7 +180,39 @@ module cf_lane (
         tail_last  <= pixel_last;
         tail_shift <= out_shift;
       end
+
+      pixel_taken <= pixel_load;
+      head_fill   <= pixel_taken & ~tail_valid;
     end
+  end
+
+  // sample buffer gates
+  // The samples are taken one cycle after pixel_load, so that both gates open on lane
+  // registers. The corner turn holds them for that cycle. A pixel for an empty head
+  // reaches it through the tail one cycle later still, long before its first row.
+  logic tail_clk;
+  logic head_clk;
+
+  cf_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (pixel_taken | rst),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  cf_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      ((advance & tail_valid) | head_fill | rst),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_samples <= pixel_samples;
+  end
+
+  always_ff @(posedge head_clk) begin
+    head_samples <= tail_samples;
   end
 
   // multiplier operands
@@ -194,16 +221,32 @@ module cf_lane (
   logic [95:0]  coef_operand;
   logic [95:0]  coef_upper;
   logic [127:0] sample_operand;
+  logic         upper_clk;
 
   always_ff @(posedge lane_clk) begin
     if (row_valid) begin
       coef_operand   <= row_data[95:0];
-      coef_upper     <= row_data[191:96];
       sample_operand <= head_samples[127:0];
     end else if (coef_valid) begin
       coef_operand   <= coef_upper;
       sample_operand <= head_samples[255:128];
     end
+  end
+
+  // upper half gate
+  // row_valid comes from the coefficient copy, so the gate opens in every cycle that
+  // may carry a row (a head pixel and no row in the cycle before) and row_valid stays
+  // the load enable.
+  cf_clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      ((head_valid & ~coef_valid) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
+    if (row_valid)
+      coef_upper <= row_data[191:96];
   end
 
   // column products, four columns a cycle
@@ -236,21 +279,36 @@ module cf_lane (
   logic signed [31:0] sum_im;
   logic signed [21:0] row_re;
   logic signed [21:0] row_im;
+  logic               half_clk;
+  logic               row_clk;
 
   assign sum_re = 32'(product_re[0]) + 32'(product_re[1]) + 32'(product_re[2]) + 32'(product_re[3])
                 + (product_upper ? 32'(half_re) : 32'sd0);
   assign sum_im = 32'(product_im[0]) + 32'(product_im[1]) + 32'(product_im[2]) + 32'(product_im[3])
                 + (product_upper ? 32'(half_im) : 32'sd0);
 
-  always_ff @(posedge lane_clk) begin
-    if (product_valid & ~product_upper) begin
-      half_re <= 31'(sum_re);
-      half_im <= 31'(sum_im);
-    end
-    if (product_valid & product_upper) begin
-      row_re <= sum_re[31:10];
-      row_im <= sum_im[31:10];
-    end
+  cf_clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      ((product_valid & ~product_upper) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
+  cf_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      ((product_valid & product_upper) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    half_re <= 31'(sum_re);
+    half_im <= 31'(sum_im);
+  end
+
+  always_ff @(posedge row_clk) begin
+    row_re <= sum_re[31:10];
+    row_im <= sum_im[31:10];
   end
 
   // squared magnitude in two steps
@@ -267,33 +325,55 @@ module cf_lane (
   logic [21:0]        low_square_re;
   logic [21:0]        low_square_im;
   logic [43:0]        square;
+  logic               part_clk;
+  logic               square_clk;
 
   assign high_re = row_re[21:11];
   assign high_im = row_im[21:11];
   assign low_re  = {1'b0, row_re[10:0]};
   assign low_im  = {1'b0, row_im[10:0]};
 
-  always_ff @(posedge lane_clk) begin
-    if (row_sum_valid) begin
-      high_square_re <= 21'(high_re * high_re);
-      high_square_im <= 21'(high_im * high_im);
-      cross_re       <= 22'(high_re * low_re);
-      cross_im       <= 22'(high_im * low_im);
-      low_square_re  <= 22'(low_re * low_re);
-      low_square_im  <= 22'(low_im * low_im);
-    end
-    if (part_valid) begin
-      square <= ({23'd0, high_square_re} << 22) + (44'(cross_re) << 12) + {22'd0, low_square_re}
-              + ({23'd0, high_square_im} << 22) + (44'(cross_im) << 12) + {22'd0, low_square_im};
-    end
+  cf_clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (row_sum_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (part_clk)
+  );
+
+  cf_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (part_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    high_square_re <= 21'(high_re * high_re);
+    high_square_im <= 21'(high_im * high_im);
+    cross_re       <= 22'(high_re * low_re);
+    cross_im       <= 22'(high_im * low_im);
+    low_square_re  <= 22'(low_re * low_re);
+    low_square_im  <= 22'(low_im * low_im);
+  end
+
+  always_ff @(posedge square_clk) begin
+    square <= ({23'd0, high_square_re} << 22) + (44'(cross_re) << 12) + {22'd0, low_square_re}
+            + ({23'd0, high_square_im} << 22) + (44'(cross_im) << 12) + {22'd0, low_square_im};
   end
 
   // row accumulation
   logic [46:0] power_sum;
+  logic        power_clk;
 
-  always_ff @(posedge lane_clk) begin
-    if (square_valid)
-      power_sum <= (square_first ? 47'd0 : power_sum) + {3'd0, square};
+  cf_clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (square_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
+    power_sum <= (square_first ? 47'd0 : power_sum) + {3'd0, square};
   end
 
   // pixel fields for the output word
@@ -332,5 +412,14 @@ module cf_lane (
   buffer_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pixel_load && tail_valid && !advance));
 
   row_without_pixel : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_valid && !head_valid));
+
+  // gate conditions
+  rows_apart : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_valid && coef_valid));
+
+  samples_held : assert property (@(posedge clk) disable iff (rst !== 1'b0) pixel_taken |-> $stable(pixel_samples));
+
+  tail_settled : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(advance && pixel_taken));
+
+  head_settled : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_valid && (head_fill || (pixel_taken && !tail_valid))));
 
 endmodule
