@@ -48,21 +48,38 @@ module cf_estimator (
     end
   end
 
-  // pair registers
-  logic [255:0] odd_samples;
-  logic [15:0]  pair_thresh1;
-  logic [15:0]  pair_thresh2;
-  logic [15:0]  pair_thresh3;
-  logic [7:0]   pair_tag_held;
+  // pair settings
+  // The corner turn may change the thresholds and the tag in the cycle after pair_valid,
+  // so these stay on the unit gate with pair_valid as their load enable.
+  logic [15:0] pair_thresh1;
+  logic [15:0] pair_thresh2;
+  logic [15:0] pair_thresh3;
+  logic [7:0]  pair_tag_held;
 
   always_ff @(posedge unit_clk) begin
     if (pair_valid) begin
-      odd_samples   <= pair_samples[511:256];
       pair_thresh1  <= thresh1;
       pair_thresh2  <= thresh2;
       pair_thresh3  <= thresh3;
       pair_tag_held <= pair_tag;
     end
+  end
+
+  // odd pixel
+  // The odd half is taken one cycle after pair_valid, so that its gate opens on an
+  // estimator register. The corner turn holds the pair until five cycles after pair_valid.
+  logic [255:0] odd_samples;
+  logic         odd_clk;
+
+  cf_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (pair_delay[0] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  always_ff @(posedge odd_clk) begin
+    odd_samples <= pair_samples[511:256];
   end
 
   // sample window
@@ -193,14 +210,20 @@ module cf_estimator (
   logic [15:0] pixel_thresh2;
   logic [15:0] pixel_thresh3;
   logic [7:0]  pixel_tag;
+  logic        pixel_clk;
 
-  always_ff @(posedge unit_clk) begin
-    if (stage[4]) begin
-      pixel_thresh1 <= pair_thresh1;
-      pixel_thresh2 <= pair_thresh2;
-      pixel_thresh3 <= pair_thresh3;
-      pixel_tag     <= pair_tag_held;
-    end
+  cf_clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (stage[4] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    pixel_thresh1 <= pair_thresh1;
+    pixel_thresh2 <= pair_thresh2;
+    pixel_thresh3 <= pair_thresh3;
+    pixel_tag     <= pair_tag_held;
   end
 
   // normalization
@@ -226,8 +249,19 @@ module cf_estimator (
   logic signed [35:0] norm_imag;
   logic        [5:0]  norm_shift;
   logic               norm_zero;
+  logic               total_clk;
 
-  always_ff @(posedge unit_clk) begin
+  // pixel totals
+  // Normalization and vectoring load only in their own cycle of each pixel, so that their
+  // gates and the logic behind them idle in the other three.
+  cf_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (stage[6] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
     norm_real  <= sum_real;
     norm_imag  <= sum_imag;
     norm_shift <= leading_bit;
@@ -240,11 +274,9 @@ module cf_estimator (
   logic [35:0] held_difference;
   logic [34:0] held_power;
 
-  always_ff @(posedge unit_clk) begin
-    if (stage[6]) begin
-      held_difference <= sum_difference;
-      held_power      <= sum_power;
-    end
+  always_ff @(posedge total_clk) begin
+    held_difference <= sum_difference;
+    held_power      <= sum_power;
   end
 
   // threshold products
@@ -303,8 +335,16 @@ module cf_estimator (
   logic signed [16:0] start_y;
   logic               start_half;
   logic               start_zero;
+  logic               start_clk;
 
-  always_ff @(posedge unit_clk) begin
+  cf_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (stage[7] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
     if (scaled_real[15]) begin
       start_x <= -scaled_real;
       start_y <= -17'(scaled_imag);
@@ -318,9 +358,17 @@ module cf_estimator (
 
   // vectoring, two steps a cycle
   // x never goes negative and stays below 2^17 in vectoring, so its sign bit is not stored.
-  logic        [17:0] vector_x [1:3];
-  logic signed [18:0] vector_y [1:3];
-  logic               vector_zero [1:3];
+  // The registers between the step pairs are named by stage, not kept in an array, because
+  // each has a clock of its own and an array on three clocks stays a memory in some tools.
+  logic        [17:0] vector1_x;
+  logic signed [18:0] vector1_y;
+  logic               vector1_zero;
+  logic        [17:0] vector2_x;
+  logic signed [18:0] vector2_y;
+  logic               vector2_zero;
+  logic        [17:0] vector3_x;
+  logic signed [18:0] vector3_y;
+  logic               vector3_zero;
   logic signed [18:0] rotate_x [0:3];
   logic signed [18:0] rotate_y [0:3];
   logic signed [18:0] step_x [0:7];
@@ -329,16 +377,12 @@ module cf_estimator (
 
   assign rotate_x[0] = 19'(start_x);
   assign rotate_y[0] = 19'(start_y);
-
-  for (genvar k = 1; k < 4; k++) begin : g_vector
-    assign rotate_x[k] = 19'(vector_x[k]);
-    assign rotate_y[k] = vector_y[k];
-
-    always_ff @(posedge unit_clk) begin
-      vector_x[k] <= step_x[2 * k - 1][17:0];
-      vector_y[k] <= step_y[2 * k - 1];
-    end
-  end
+  assign rotate_x[1] = 19'(vector1_x);
+  assign rotate_y[1] = vector1_y;
+  assign rotate_x[2] = 19'(vector2_x);
+  assign rotate_y[2] = vector2_y;
+  assign rotate_x[3] = 19'(vector3_x);
+  assign rotate_y[3] = vector3_y;
 
   for (genvar step = 0; step < 8; step++) begin : g_step
     if (step % 2 == 0) begin : g_even
@@ -366,12 +410,6 @@ module cf_estimator (
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    vector_zero[1] <= start_zero;
-    vector_zero[2] <= vector_zero[1];
-    vector_zero[3] <= vector_zero[2];
-  end
-
   // step directions
   // Only the direction of each step is kept, and the angle is summed at the end.
   logic [2:0] direction1;
@@ -379,10 +417,51 @@ module cf_estimator (
   logic [6:0] direction3;
   logic [8:0] direction;
 
-  always_ff @(posedge unit_clk) begin
-    direction1 <= {step_negative[1:0], start_half};
-    direction2 <= {step_negative[3:2], direction1};
-    direction3 <= {step_negative[5:4], direction2};
+  // stage registers
+  logic vector1_clk;
+  logic vector2_clk;
+  logic vector3_clk;
+
+  cf_clock_gate u_vector1_gate (
+    .clk         (clk),
+    .enable      (stage[8] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (vector1_clk)
+  );
+
+  cf_clock_gate u_vector2_gate (
+    .clk         (clk),
+    .enable      (stage[9] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (vector2_clk)
+  );
+
+  cf_clock_gate u_vector3_gate (
+    .clk         (clk),
+    .enable      (stage[10] | rst),
+    .test_enable (scan_en),
+    .gated_clk   (vector3_clk)
+  );
+
+  always_ff @(posedge vector1_clk) begin
+    vector1_x    <= step_x[1][17:0];
+    vector1_y    <= step_y[1];
+    vector1_zero <= start_zero;
+    direction1   <= {step_negative[1:0], start_half};
+  end
+
+  always_ff @(posedge vector2_clk) begin
+    vector2_x    <= step_x[3][17:0];
+    vector2_y    <= step_y[3];
+    vector2_zero <= vector1_zero;
+    direction2   <= {step_negative[3:2], direction1};
+  end
+
+  always_ff @(posedge vector3_clk) begin
+    vector3_x    <= step_x[5][17:0];
+    vector3_y    <= step_y[5];
+    vector3_zero <= vector2_zero;
+    direction3   <= {step_negative[5:4], direction2};
   end
 
   assign direction = {step_negative[7:6], direction3};
@@ -404,10 +483,8 @@ module cf_estimator (
   // late tag
   logic [7:0] late_tag;
 
-  always_ff @(posedge unit_clk) begin
-    if (stage[8]) begin
-      late_tag <= pixel_tag;
-    end
+  always_ff @(posedge vector1_clk) begin
+    late_tag <= pixel_tag;
   end
 
   // bins
@@ -423,7 +500,7 @@ module cf_estimator (
       if (stage[11]) begin
         bin_pixel <= pair_delay[14];
         cb_bin    <= 2'(above[0]) + 2'(above[1]) + 2'(above[2]);
-        theta     <= vector_zero[3] ? 16'd0 : angle;
+        theta     <= vector3_zero ? 16'd0 : angle;
         bin_tag   <= late_tag;
       end
     end
@@ -433,5 +510,8 @@ module cf_estimator (
 
   // pairs arrive at most once every eight cycles
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pair_valid && (|pair_delay[6:0])));
+
+  // odd half still held when taken
+  odd_held : assert property (@(posedge clk) disable iff (rst !== 1'b0) pair_delay[0] |-> $stable(pair_samples[511:256]));
 
 endmodule
