@@ -201,12 +201,12 @@ diff -ruN base/rtl/cf_estimator.sv repo/rtl/cf_estimator.sv
    output logic         bin_valid,
    output logic         bin_pixel,
    output logic [3:0]   vel_bin,
-@@ -53,6 +54,7 @@
-   logic [15:0]  pair_thresh1;
-   logic [15:0]  pair_thresh2;
-   logic [15:0]  pair_thresh3;
-+  logic         pair_vel_round;
-   logic [7:0]   pair_tag_held;
+@@ -54,6 +55,7 @@
+   logic [15:0] pair_thresh1;
+   logic [15:0] pair_thresh2;
+   logic [15:0] pair_thresh3;
++  logic        pair_vel_round;
+   logic [7:0]  pair_tag_held;
  
    always_ff @(posedge unit_clk) begin
 @@ -61,6 +63,7 @@
@@ -217,33 +217,31 @@ diff -ruN base/rtl/cf_estimator.sv repo/rtl/cf_estimator.sv
        pair_tag_held <= pair_tag;
      end
    end
-@@ -192,6 +195,7 @@
+@@ -209,6 +212,7 @@
    logic [15:0] pixel_thresh1;
    logic [15:0] pixel_thresh2;
    logic [15:0] pixel_thresh3;
 +  logic        pixel_vel_round;
    logic [7:0]  pixel_tag;
+   logic        pixel_clk;
  
-   always_ff @(posedge unit_clk) begin
-@@ -199,6 +203,7 @@
-       pixel_thresh1 <= pair_thresh1;
-       pixel_thresh2 <= pair_thresh2;
-       pixel_thresh3 <= pair_thresh3;
-+      pixel_vel_round <= pair_vel_round;
-       pixel_tag     <= pair_tag_held;
-     end
+@@ -223,6 +227,7 @@
+     pixel_thresh1 <= pair_thresh1;
+     pixel_thresh2 <= pair_thresh2;
+     pixel_thresh3 <= pair_thresh3;
++    pixel_vel_round <= pair_vel_round;
+     pixel_tag     <= pair_tag_held;
    end
-@@ -403,14 +408,18 @@
+ 
+@@ -482,12 +487,16 @@
  
    // late tag
    logic [7:0] late_tag;
 +  logic       late_vel_round;
  
-   always_ff @(posedge unit_clk) begin
-     if (stage[8]) begin
-       late_tag <= pixel_tag;
-+      late_vel_round <= pixel_vel_round;
-     end
+   always_ff @(posedge vector1_clk) begin
+     late_tag <= pixel_tag;
++    late_vel_round <= pixel_vel_round;
    end
  
    // bins
@@ -252,7 +250,7 @@ diff -ruN base/rtl/cf_estimator.sv repo/rtl/cf_estimator.sv
    always_ff @(posedge unit_clk) begin
      if (rst) begin
        bin_valid <= 1'b0;
-@@ -418,6 +427,7 @@
+@@ -495,6 +504,7 @@
        cb_bin    <= '0;
        theta     <= '0;
        bin_tag   <= '0;
@@ -260,9 +258,9 @@ diff -ruN base/rtl/cf_estimator.sv repo/rtl/cf_estimator.sv
      end else begin
        bin_valid <= stage[11];
        if (stage[11]) begin
-@@ -425,11 +435,13 @@
+@@ -502,11 +512,13 @@
          cb_bin    <= 2'(above[0]) + 2'(above[1]) + 2'(above[2]);
-         theta     <= vector_zero[3] ? 16'd0 : angle;
+         theta     <= vector3_zero ? 16'd0 : angle;
          bin_tag   <= late_tag;
 +        bin_vel_round <= late_vel_round;
        end

@@ -18,8 +18,8 @@ except = [
     "u_corner_turn.staged_vel_round$_SDFFE_PP0P_",
     "u_corner_turn.vel_round$_SDFFE_PP0P_",
     "u_estimator.pair_vel_round$_DFFE_PP_",
-    "u_estimator.pixel_vel_round$_DFFE_PP_",
-    "u_estimator.late_vel_round$_DFFE_PP_",
+    "u_estimator.pixel_vel_round$_DFF_P_",
+    "u_estimator.late_vel_round$_DFF_P_",
     "u_estimator.bin_vel_round$_SDFFE_PP0P_",
     "u_estimator.theta[11]$_SDFFE_PP0P_",
 ]
