@@ -23,7 +23,10 @@ $(RUN_DIR)/rtl_files.txt: $(PROJECT)/design.json
 	mkdir -p $(RUN_DIR)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
 
-$(RUN_DIR)/synth.v: $(RTL_FILES) $(PROJECT)/tools/synth.tcl $(PROJECT)/constraints/flow.sdc
+# the sources themselves too, so that a changed RTL file is synthesized again
+RTL_SOURCES ?= $(addprefix $(PROJECT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(PROJECT)/design.json))
+$(RUN_DIR)/synth.v: $(RTL_FILES) $(RTL_SOURCES) $(PROJECT)/tools/synth.tcl $(PROJECT)/constraints/flow.sdc
 	mkdir -p $(RUN_DIR)
 	cd $(PROJECT) && $(GATESYN) $(PROJECT)/tools/synth.tcl $@ $(abspath $(RTL_FILES)) $(PROJECT)/constraints/flow.sdc > $(RUN_DIR)/synth.log 2>&1
 
