@@ -66,7 +66,7 @@ define() {
       top=cf_lane_slotted
       wrapper=$here/cf_lane_slotted.sv
       ;;
-    # the next four need sequential input rules, and the checker does not prove them
+    # the rest need sequential input rules, and the checker does not prove them
     memory_reset_write)
       unit=rtl/cf_output.sv
       sources="rtl/cf_output.sv"
@@ -132,6 +132,33 @@ define() {
       after="      product_valid <= 1'b1;"
       top=cf_lane_after_reset
       wrapper=$here/cf_lane_after_reset.sv
+      mode=reset
+      ;;
+    half_clock_inverted)
+      unit=rtl/cf_lane.sv
+      sources="rtl/cf_clock_gate.sv rtl/cf_lane.sv"
+      before="  cf_clock_gate u_half_gate (
+    .clk         (clk),"
+      after="  cf_clock_gate u_half_gate (
+    .clk         (~clk),"
+      top=cf_lane_registered
+      wrapper=$here/cf_lane_registered.sv
+      mode=reset
+      resets="{rst: 1}"
+      ;;
+    product_im_loaded)
+      unit=rtl/cf_lane.sv
+      sources="rtl/cf_clock_gate.sv rtl/cf_lane.sv"
+      before="      if (coef_valid | upper_valid) begin
+        product_re[k] <= 29'(c_re * x_re) - 29'(c_im * x_im);
+        product_im[k] <= 29'(c_re * x_im) + 29'(c_im * x_re);
+      end"
+      after="      if (coef_valid | upper_valid) begin
+        product_re[k] <= 29'(c_re * x_re) - 29'(c_im * x_im);
+      end
+      product_im[k] <= 29'(c_re * x_im) + 29'(c_im * x_re);"
+      top=cf_lane
+      wrapper=
       mode=reset
       ;;
     *)
