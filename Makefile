@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+.DELETE_ON_ERROR:
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/balcarce_cf.toml
