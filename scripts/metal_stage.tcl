@@ -282,7 +282,21 @@ puts "metal: [llength $used] spare cells used, [dict size $touched] nets touched
 write_def $results/metal_edit.def
 if {$incremental} {
     global_route -end_incremental
-    detailed_route -output_drc $results/metal_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+    # clock wires held
+    # Left free, the router moved clock leaves beside the touched nets, which the frozen
+    # clock tree does not allow. Their wires are fixed for the route and then released.
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getWireType] eq "ROUTED" && [$net getWire] ne "NULL"} {
+            $net setWireType FIXED
+            lappend held $net
+        }
+    }
+    puts "metal: [llength $held] clock nets held for the route"
+    # antenna cures by metal bridges alone, since a diode would be a new cell
+    detailed_route -output_drc $results/metal_route_drc.rpt -droute_end_iter 64 -bridge_antennas -verbose 1
+    foreach net $held { $net setWireType ROUTED }
     if {[file size $results/metal_route_drc.rpt] > 0} {
         utl::error MTL 12 "the router left violations, see $results/metal_route_drc.rpt"
     }
