@@ -16,7 +16,7 @@ include tools/metal.mk
 .PHONY: ci cases model-test bench early place route check-floorplan layout-check signoff signoff-base signoff-eco \
 	signoff-metal signoff-command-base signoff-command-eco signoff-command-metal \
 	own-scripts-base own-scripts-eco own-scripts-metal signoff-scripts eco-scripts metal-scripts eco-picture spare-picture insertion-fast ir-600 \
-	power-table
+	power-table gate-picture
 
 # generated test inputs (committed)
 cases:
@@ -143,6 +143,14 @@ spare-picture:
 		USED=$(METAL_RESULTS)/metal_spares.txt PICTURE=$(abspath build/pictures/spares_metal.png) \
 		openroad -no_splash -gui -exit $(abspath scripts/spare_picture.tcl) \
 		> $(abspath build/pictures/spares_metal.log) 2>&1 || { tail -n 5 build/pictures/spares_metal.log; exit 1; }
+
+# the registers behind the clock gates on the routed base, those of release 1.1 and the new ones
+gate-picture:
+	mkdir -p build/pictures
+	cd $(RUN) && QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(RESULTS)/final.def PICTURE=$(abspath build/pictures/gates_base.png) \
+		openroad -no_splash -gui -exit $(abspath scripts/gate_picture.tcl) > $(abspath build/pictures/gates_base.log) 2>&1 \
+		|| { tail -n 5 build/pictures/gates_base.log; exit 1; }
+	grep '^gate picture' build/pictures/gates_base.log
 
 # insertion at the fast corner, for the SRAM clock lead there
 insertion-fast:
