@@ -10,6 +10,9 @@ reading of the plan against the statement of work, in which nothing was run,
 and were treated in the same way. Cases M1 to M5 came from a reading of the
 plan of the spare cells and the metal-only change against the statement of
 work and the specification and RTL of release 1.0, also with nothing run.
+Cases P1 to P4 came from a reading of the plan of the power recovery against
+the statement of work and the landed specification, RTL, flow and run records
+of release 1.1, with nothing run.
 The plan and the interface specification carry every fix, and each case now has
 a testbench run or a flow run that covers it.
 
@@ -191,6 +194,48 @@ a testbench run or a flow run that covers it.
        their own clock. The APB cluster has flops on both clocks.
      - ``make spare-check`` (every stage, and its failing self-test) and the
        scan shift through every chain, runs r09 and r11
+   * - P1
+     - The power check averages the whole workload run, which loads the 512-row
+       table over APB before nine segments at full rate. Gates that already
+       shut while the core is idle save only in traffic, so the plan's lane and
+       estimator groups give 5 mW or less.
+     - high
+     - The per-instance power and ``workload_ns`` of the signed-off run are
+       read first, each group is credited over the whole window, and the
+       registers on free-running clocks are gated first.
+     - the power table by class, clock level, unit and register group, with
+       both phases windowed (``make power-table``, run r12)
+   * - P2
+     - The named groups cannot reach the budget, and the largest idle registers
+       are missing: the output FIFO's 1,024 flops are never written on the
+       workload but are clocked every cycle, and its push depends on
+       ``pwr_ready`` on the block's worst path.
+     - high
+     - The FIFO, the copies' write data, the pairs' selected data and the
+       corner turn's words are gated first, the FIFO by a registered superset
+       (merge valid with the write pointer's upper bits, one gate per eight
+       entries) with push kept as the data enable.
+     - the power of the gated layout and the sign-off run's setup on the
+       ``pwr_ready`` paths, run r13
+   * - P3
+     - The engineering change adds ``pair_vel_round`` and ``pixel_vel_round``
+       inside estimator groups that the plan gates, so its patch fails, or the
+       new flops find no neighbour clocked like them.
+     - high
+     - The gated groups are settled first, the patch is rewritten with each new
+       flop inside its neighbour's gated group, and the change is built on the
+       first new base.
+     - the change's stage, cell count and ``frozen`` check on the new base,
+       run r13
+   * - P4
+     - The flow read the worst path 69 ps better than sign-off did, and its
+       setup margin is 0, so sizing recovery could take a path below zero at
+       sign-off.
+     - medium
+     - Sizing recovery only with a setup margin of at least 0.1 ns in the flow,
+       the stream-port paths left out, and its saving counted only from a
+       sign-off run.
+     - not applied, because the gates alone meet the budget (run r13)
 
 Results of the runs
 ===================

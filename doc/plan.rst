@@ -653,10 +653,67 @@ test enable of every clock gate, and during shift every SRAM enable is held low
 clocks.
 
 Clock gates are the ``sg13g2_slgcp_1`` cell behind ``cf_clock_gate``, with the
-enable on ``GATE`` and ``scan_en`` on ``SCE``. Each lane, the estimator and each
-macro's capture register are gated by their own enables, opened by the reset as
-described above. Each clock gate drives a single buffer, which then drives the
-gated leaves.
+enable on ``GATE`` and ``scan_en`` on ``SCE``. Every gate sits on ``clk`` and is
+opened by the synchronized reset and by ``scan_en``. Each clock gate drives a
+single buffer, which then drives the gated leaves. The 66 gates are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - registers
+     - gates
+     - flops each
+     - enable
+   * - each lane, open while busy
+     - 4
+     - 488
+     - ``busy``
+   * - each lane's tail and head samples
+     - 8
+     - 256
+     - the registered pixel load and head load
+   * - each lane's upper coefficient half
+     - 4
+     - 96
+     - a head pixel with no row in the cycle before
+   * - each lane's half sums, rows, products' parts, squares and power
+     - 20
+     - 44 to 130
+     - the stage valid of each
+   * - the estimator, open while active
+     - 1
+     - 779
+     - ``active``
+   * - the estimator's odd half, pixel settings, totals and vectoring stages
+     - 7
+     - 35 to 256
+     - the stage valid of each
+   * - each SRAM's capture register (pairs and copies)
+     - 10
+     - 64 or 192
+     - the registered read
+   * - each pair's selected data
+     - 4
+     - 64
+     - the registered capture of either set
+   * - each copy's macro write data
+     - 2
+     - 192
+     - the coefficient row load
+   * - the corner turn's even and odd words
+     - 2
+     - 256
+     - the two distribution stages
+   * - the output FIFO, eight entries a gate
+     - 4
+     - 256
+     - merge valid with the write pointer's upper bits
+
+The lanes' and the estimator's unit gates and the capture gates, 15 in all, are
+those of release 1.1. The other 51 came with the power recovery (section Power). A FIFO gate opens on a registered
+superset of the write, because the exact write depends on ``pwr_ready`` in the
+same cycle, and the write stays the data enable.
 
 Memories
 ========

@@ -302,6 +302,85 @@ need them stated as rules over several cycles. ``tools/mutants/prove.sh`` keeps
 the four attempts (``memory_reset_write``, ``coef_valid_reset``,
 ``product_valid_held``, ``count_request_unreset``) so that they can be run again.
 
+Clock gates of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power recovery added 51 clock gates (the plan, section Test and clock
+gating) and changed no port's cycle behaviour. The testbench, which is locked,
+passes its 11 runs on the gated RTL with 16.0 lane cycles a pixel, and the
+lanes and the estimator carry five new assertions that state the timing that
+the gates rely on (``rows_apart``, ``samples_held``, ``tail_settled``,
+``head_settled`` and ``odd_held``). They hold in every run.
+
+A gate whose latch is on the wrong clock phase changes nothing while
+``scan_en`` is low, so no run of the locked testbench can see it. The gate
+phase testbench (``tb/cf_gate_phase_tb.sv``, an extra bench of the sign-off
+configuration) loads the base table and streams segments 0 to 3 with
+backpressure against the model's words, while ``scan_en`` is pulsed high across
+every falling edge of ``clk``. A correct gate samples its enable while the
+clock is low and holds it through the pulse, so the pulses change nothing. A
+gate on the inverted clock passes the pulse to its registers, which then shift.
+On a copy of the RTL with the corner turn's even gate on the inverted clock it
+reported 1,948 wrong words of 2,048. An extra bench counts for coverage and
+mutants but not at a release, and the figures below give the design's own bench
+alone where they differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 36
+
+   * - draw
+     - RTL
+     - overall
+     - control
+     - survivors
+   * - default
+     - gated base
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 19 and 28 proved (``head_load``, ``angle_bit5``), 96 argued
+   * - ``--seed 7``
+     - gated base
+     - 28 of 30 (93.3%)
+     - 17 of 20 (85%)
+     - 0, 17, 93, 101 and 106, argued as in release 1.1
+   * - default
+     - gated, changed
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - the same three as on the gated base
+   * - ``--seed 7``
+     - gated, changed
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+     - 15 proved (``head_load_tail``), and 0, 17, 93, 102 and 107 argued as in
+       release 1.1
+
+Lines and branches stay at 100% (749 lines and 282 branches on the gated base,
+763 and 284 on the changed RTL). The command proved equivalent, and replaced, a
+gate's test enable stuck at 1 and two more mutants on the changed RTL. No
+survivor lies on a new gate or a new enable.
+
+* Survivor 96 holds the products' load enable at 1. The products then load in
+  every lane cycle, also in cycles with no row. They are read only by the half
+  and row stages, whose gates open on ``product_valid``, the registered copy of
+  the unchanged enable, and in those cycles the products hold the same values in
+  both designs. It is argued, not proved.
+* Survivor 101 of the second draw holds ``product_valid`` at 1, as the argued
+  survivor of release 1.1 did. The half gate now opens in every cycle without an
+  upper half and loads ``half_re`` and ``half_im`` there, and the row gate, on
+  ``product_valid & product_upper``, opens exactly as in the RTL. Each upper half
+  still follows its own lower half, so the row sums are the same.
+
+``make mutant-proofs`` proves the four named survivors on the gated RTL (4 of 4).
+Two more attempts on the gated lane are kept in ``tools/mutants/prove.sh`` but
+not in its default list. One of them, a lane's half gate on the inverted clock,
+was drawn before the other units were gated, and survived there. The checker
+pairs the registers' clock pins and cannot state a register on the falling edge,
+so it gave no answer. The draws on the gated RTL as built do not draw it, and
+the gate phase testbench, run in the simulator on a copy of the gated RTL with
+that gate on the inverted clock, reported 1,814 wrong words.
+
 Own checks
 ----------
 
