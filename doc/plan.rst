@@ -149,8 +149,9 @@ the edge at which the even read of the pair is latched into the ensemble macros.
        ``thresh1`` to ``thresh3``
      - one-cycle ``pair_valid`` at cycle 5. Pixel ``2j`` in bits [255:0] and
        ``2j+1`` in [511:256], firing ``f`` of a pixel at ``[32f+31:32f]`` as
-       ``{Q, I}``. Thresholds are sampled with ``pair_valid``, and the tag is
-       returned unchanged.
+       ``{Q, I}``. Thresholds are sampled with ``pair_valid``, the odd pixel's
+       samples one cycle later, so the corner turn holds ``pair_samples`` for
+       that cycle. The tag is returned unchanged.
    * - ``cf_estimator``
      - ``bin_valid``, ``bin_pixel``, ``vel_bin``, ``cb_bin``, ``theta[15:0]``,
        ``bin_tag``
@@ -170,9 +171,10 @@ the edge at which the even read of the pair is latched into the ensemble macros.
    * - ``cf_lane``
      - ``pixel_load``, ``pixel_samples[255:0]``, ``pixel_first``,
        ``pixel_last``, ``out_shift[4:0]``
-     - latched with ``pixel_load``. The lane holds two pixels, because the next
-       one arrives 16 cycles later while rows of the current one are still
-       coming.
+     - flags latched with ``pixel_load``, samples one cycle later, so the
+       corner turn holds ``pixel_samples`` for that cycle. The lane holds two
+       pixels, because the next one arrives 16 cycles later while rows of the
+       current one are still coming.
    * - ``cf_lane``
      - ``bin_valid``, ``vel_bin``, ``cb_bin``, then ``row_valid``,
        ``row_index``, ``row_data``
