@@ -59,7 +59,11 @@ generated from the routed database of the base revision. All three revisions
 keep that pin order, and the views build of any revision stops if its pins
 differ from the file. In release 1.1 the base's layout carries spare cells, and
 its pins lie 31 to 65 um from their release 1.0 positions along the same edges,
-in the same order.
+in the same order. In release 1.2 the placement changed with the clock gates and
+the APB region, and the pins moved again along the same edges, in the same order
+and on the same layers: the west group by 48.7 um, the north group by -78.7 um,
+the east group by 91.6 um and the south pins by -50.9 to 65.3 um. The chip top
+must take the pin order file of the release that it integrates.
 
 Power
 =====
@@ -69,6 +73,12 @@ The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps,
 net are 75.6 um apart, the first ``VSS`` strap at x = 33.76 um and the first
 ``VDD`` strap at x = 71.56 um. They run from about 22 um above the lower die
 edge to about 22 um below the upper one, over the macros too.
+
+On the bench workload at the typical corner the block takes 77.8 mW in release
+1.2 (run r13), against the specification's budget of 90 mW, and 100.05 mW in
+release 1.1. About 18 mW of it is drawn with the core idle and its clocks
+running, and about 170 mW during traffic at full rate, figures with no target
+(the plan, section Power).
 
 The chip joins them from horizontal TopMetal2 straps with TopVia2 wherever a
 strap of the same net crosses them. The block's drop analysis takes these
