@@ -1216,10 +1216,10 @@ no new clock wiring beyond one leaf branch:
      - estimator gate
    * - ``u_estimator.pixel_vel_round``
      - ``u_estimator.pixel_thresh1[0]``
-     - estimator gate
+     - estimator's pixel settings gate
    * - ``u_estimator.late_vel_round``
      - ``u_estimator.late_tag[0]``
-     - estimator gate
+     - estimator's first vectoring gate
    * - ``u_estimator.bin_vel_round``
      - ``u_estimator.bin_tag[0]``
      - estimator gate
