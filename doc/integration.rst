@@ -400,7 +400,11 @@ in run r09 (``make views``, ``make views-readback``). The mean arrival of ``clk`
 0.422 ns. The engineering-change revision gave every difference within 0.022 ns of
 these, and the metal-only revision within 0.035 ns. On release 1.0's layout (commit
 5cc69c8) the same read-back gave differences within 0.01 ns of these on the stream and
-scan ports, and up to 0.07 ns on the APB inputs.
+scan ports, and up to 0.07 ns on the APB inputs. On the three revisions of release
+1.2 (run r13) the mean arrival of ``clk`` is 2.503 ns at the slow corner and
+1.074 ns at the fast one, that of ``pclk`` 0.626 to 0.630 and 0.278 to 0.280 ns,
+and the model differs from the layout (top minus flat) by at most 0.028 ns on any
+group.
 
 .. list-table:: Top minus block, and in parentheses top minus flat (ns)
    :header-rows: 1
