@@ -102,7 +102,11 @@ proc connect {inst pin net} {
 }
 
 # the nearest net of a signal that can take one more load
+# A port's own net is taken only where the signal has no other net, so that every input
+# port still meets its buffer first.
 proc nearest_with_room {nets point what} {
+    set inside [lmap net $nets { expr {[llength [$net getBTerms]] ? [continue] : $net} }]
+    if {[llength $inside]} { set nets $inside }
     set best ""
     set best_distance 0
     foreach net $nets {
@@ -361,6 +365,66 @@ global_route -end_incremental
 detailed_route -output_drc $results/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 if {[file size $results/eco_route_drc.rpt] > 0} {
     utl::error ECO 12 "the router left violations, see $results/eco_route_drc.rpt"
+}
+
+# slew of the nets that the route moved
+# The route moves base wires beside the touched nets, and a base net close to its slew limit
+# can pass it (one did by 15 ps on the gated base). This extraction reads slews about 12%
+# below sign-off's at the slow corner, so each load above 85% of the limit here gets a
+# buffer halfway from its driver, placed among the fixed cells, and both nets are routed
+# again. The buffers count as added cells.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set_max_transition [expr {0.85 * 2.5074}] [current_design]
+with_output_to_variable slew_report { report_check_types -max_slew -violators -digits 4 }
+set slow_loads {}
+foreach line [split $slew_report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        if {$pin ni $slow_loads} { lappend slow_loads $pin }
+    }
+}
+if {[llength $slow_loads]} {
+    global_route -start_incremental
+    set buffered 0
+    foreach pin $slow_loads {
+        lassign [split $pin /] inst_name pin_name
+        set iterm [[find_inst $inst_name] findITerm $pin_name]
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { utl::error ECO 13 "slew repair: the net of $pin has no driver" }
+        lassign [center [$driver getInst]] dx dy
+        lassign [center [$iterm getInst]] lx ly
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pin] \
+            -location [list [expr {($dx + $lx) / 2000.0}] [expr {($dy + $ly) / 2000.0}]] \
+            -buffer_name eco_slew_buffer -net_name eco_slew_net]
+        set inst [$block findInst [get_full_name $buffer]]
+        [$inst findITerm VDD] connect [find_net VDD]
+        [$inst findITerm VSS] connect [find_net VSS]
+        lappend new_cells [list $inst [list [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]]
+        lappend new_names [$inst getName]
+        incr buffered
+        puts "eco slew: [$inst getName] drives $pin from [[$driver getInst] getName]"
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_names [$inst getName]] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $results/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+    if {[file size $results/eco_route_drc.rpt] > 0} {
+        utl::error ECO 14 "the router left violations after the slew buffers, see $results/eco_route_drc.rpt"
+    }
+    puts "eco slew: $buffered loads buffered"
+} else {
+    puts "eco slew: no load above 85% of its slew limit"
 }
 
 # fill back and supplies
