@@ -116,6 +116,15 @@ area, macros included. A dash marks a stage that the run did not reach.
      - -
      - -
      - -
+   * - r13
+     - 50bab10
+     - release 1.2 power recovery: 51 clock gates, APB region, trunk feed buffers; base and change SIGNOFF PASS with --record, metal-only change 29 checks passed and goals failed on a stale pending row
+     - +0.116, +0.116, +0.116
+     - 0.000
+     - +0.055, +0.056, +0.055 (fast)
+     - 739 (adjusted capacity, all with free tracks)
+     - 0
+     - 3.633
 
 Records
 -------
@@ -144,6 +153,9 @@ Records
   from a clean clone, its time, and the ``--release`` runs.
 * ``r12_power_table.rst``: the power of release 1.1's workload by class, unit and
   register group, over the whole run and each phase.
+* ``r13_power_recovery.rst``: the clock gates of release 1.2, the flow changes
+  that came with them, the power before and after, and the sign-off of the three
+  revisions.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded for the
 three revisions in run r11 (the base's and the change's equal those of run
