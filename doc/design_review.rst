@@ -226,7 +226,7 @@ a testbench run or a flow run that covers it.
        flop inside its neighbour's gated group, and the change is built on the
        first new base.
      - the change's stage, cell count and ``frozen`` check on the new base,
-       run r13
+       run r13; the three revisions signed off from one clean build, run r14
    * - P4
      - The flow read the worst path 69 ps better than sign-off did, and its
        setup margin is 0, so sizing recovery could take a path below zero at

@@ -125,6 +125,15 @@ area, macros included. A dash marks a stage that the run did not reach.
      - 739 (adjusted capacity, all with free tracks)
      - 0
      - 3.633
+   * - r14
+     - 3700152
+     - release 1.2: one make signoff from a clean clone, SIGNOFF PASS on the base, the change and the metal-only change, with --record; then --release on each: SIGNOFF PASS
+     - +0.116, +0.116, +0.116
+     - 0.000
+     - +0.055, +0.056, +0.055 (fast)
+     - 739 (adjusted capacity, all with free tracks)
+     - 0
+     - 3.633
 
 Records
 -------
@@ -156,13 +165,15 @@ Records
 * ``r13_power_recovery.rst``: the clock gates of release 1.2, the flow changes
   that came with them, the power before and after, and the sign-off of the three
   revisions.
+* ``r14_release.rst``: release 1.2, one ``make signoff`` of the three revisions
+  from a clean clone, its time, and the ``--release`` runs.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded for the
-three revisions in run r11 (the base's and the change's equal those of run
-r09). It is written by ``signoff run --record``.
+three revisions of release 1.2 in run r13; run r14 recorded the same values. It
+is written by ``signoff run --record``.
 
 The pictures in ``images/`` are written by the flow's picture targets
-(``flow-picture``, ``flow-route-picture``), by ``make eco-picture`` and by
-``make spare-picture``; the
-routed ones of r05, r06, r08 and r10 were then reduced to 1,000 pixels wide and 64 colours
+(``flow-picture``, ``flow-route-picture``), by ``make eco-picture``, by
+``make spare-picture`` and by ``make gate-picture``; the
+routed ones of r05, r06, r08, r10 and r13 were then reduced to 1,000 pixels wide and 64 colours
 with ImageMagick (``convert FILE -resize 1000x -colors 64 FILE``).

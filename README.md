@@ -27,43 +27,43 @@ registers that hold their data, so the bench workload takes 77.8 mW against
 
 ## Status
 
-Release 1.2 is not declared yet. Its three revisions are built from commit
-50bab10 (the base and the metal-only change as at 5ad35f8, the change with the
-stage fix of 50bab10) and signed off one by one in run r13, each with the
-sign-off command's `--record` and its own scripts. Two of the three pass, and
-one `make signoff` from a clean checkout, which the release needs, has not been
-run.
+**Release 1.2 is declared** on run r14. One `make signoff SIGNOFF_ARGS=--record`
+from a clean clone of commit 3700152, with an empty build folder, built the three
+revisions and their views and gave SIGNOFF PASS on each, with every own script
+passing, in 3 hours 20 minutes. `signoff run --release` then passed on each in the
+same build. The figures below come from that run; documents and run records
+after 3700152 change no input of the build.
 
 - `balcarce_cf`: **SIGNOFF PASS** (29 checks, DRC with the kit's extra rules and
-  LVS included), power 77.78 mW on the workload against the budget of 90 mW,
-  with every own script passing.
+  LVS included), power 77.78 mW on the workload against the budget of 90 mW.
 - `balcarce_cf_eco`: **SIGNOFF PASS** (30 checks, `frozen` on ports, clock tree,
   placement, pins, pin order and outline), 77.82 mW, 55 cells added and none
-  moved, removed or resized (limit 300), with every own script passing.
-- `balcarce_cf_metal`: not signed off yet. Its complete run (`--record`) passed
-  29 checks, `frozen` 6 of 6 included, and 11 of the 12 goal items, power 77.81 mW
-  against 90 and no cell added among them. It failed only the goal item of the
-  pending row for its power goal, which no longer matched a miss. The row is now
-  removed; a run of `power` and `goals` alone cannot judge the goals (the other
-  figures are missing), so one more complete run is needed. Every own script
-  passed.
+  moved, removed or resized (limit 300).
+- `balcarce_cf_metal`: **SIGNOFF PASS** (30 checks, `frozen` 6 of 6 and
+  `cells_added` 0 included), 77.81 mW.
+- `signoff run --release`: SIGNOFF PASS on each (30, 31 and 31 checks, `record`
+  passing against `runs/signoff.csv`, 23 to 25 minutes each); above
+  10,000 cells it leaves the kit's extra DRC rules out, which the complete runs
+  ran and passed.
 
-`runs/signoff.csv` holds what these runs recorded. `signoff run --release` was
-not run on release 1.2.
+`runs/signoff.csv` holds the three revisions' figures; run r14 recorded the same
+values as run r13, so the file did not change. The pending list (`tb/pending`)
+is empty.
 
 Release 1.1 (run r11, 100.05 mW, no power budget then) stays buildable from its
 commit, 087c3ee, and release 1.0 from 5cc69c8.
 
 ## Targets and results
 
-The figures of the three revisions are from run r13: the sign-off command's
-complete runs with `--record` on the layouts of commit 50bab10, and the flow's
-own timing and the own scripts of the same build. The power row gives release
-1.1's figure beside it (run r11).
+The figures of the three revisions are from run r14: the sign-off command's
+complete runs with `--record` in one `make signoff` from a clean clone of commit
+3700152, and the flow's own reports and the own scripts of the same build. They
+equal run r13's, made on the same layouts. The power row gives release 1.1's
+figure beside it (run r11).
 
-| target | specification | `balcarce_cf` (r13) | `balcarce_cf_eco` (r13) | `balcarce_cf_metal` (r13) |
+| target | specification | `balcarce_cf` (r14) | `balcarce_cf_eco` (r14) | `balcarce_cf_metal` (r14) |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | 29 checks passed; `goals` failed only on a stale pending row (removed), not signed off |
+| sign-off command | SIGNOFF PASS, and `--release` | PASS, 29 checks; `--release` PASS, 30 | PASS, 30 checks; `--release` PASS, 31 | PASS, 30 checks; `--release` PASS, 31 |
 | power, typical corner, bench workload | at most 90 mW (release 1.1: 100.05 mW, run r11) | 77.78 mW | 77.82 mW | 77.81 mW |
 | core clock, setup at slow corner | 7.8125 ns, 250 ps uncertainty, 5% OCV | WNS +0.116 ns, TNS 0; `pwr_ready` paths +0.149 ns | +0.116 ns | +0.116 ns |
 | hold at fast corner | 50 ps uncertainty | +0.055 ns (+0.181 ns slow) | +0.056 ns | +0.055 ns |
@@ -74,7 +74,7 @@ own timing and the own scripts of the same build. The power row gives release
 | latency | at most 52 cycles from the ensemble read | 44 (pixel 2j), 49 (pixel 2j+1), bench | same | same |
 | throughput | 16 lane cycles per pixel | 16.0, bench `workload` | 16.0 | 16.0 |
 | outline | 2,840 to 2,841 by 2,199.5 to 2,200.5 um, 6.24 to 6.25 mm2 | 2,840.64 x 2,199.96 um, 6.249 mm2, 1.291 to 1 | same, frozen | same, frozen |
-| cells | about 124,000 (plan, synthesized), ceiling 210,000 | 111,972 synthesized, 132,458 placed (1,490 spares), 66.5% | base plus 55 | the base's, none added |
+| cells | about 124,000 (plan, synthesized), ceiling 210,000 | 111,972 synthesized (111,986 with the 14 SRAMs), 132,458 placed (1,490 spares), 66.5% | base plus 55 | the base's, none added |
 | change | eco: at most 300 cells added or moved; metal: none added | - | 55 added (two of them slew buffers), 0 moved, removed or resized | 0 added, moved, removed or resized; 30 spares and 2 tie cells rewired |
 | routing | Metal1 to TopMetal1, no violation | 0 violations | 0 violations | 200 nets rewired (90 touched, 110 moved beside them, no clock net), 0 violations |
 | static IR drop | at most 3% per rail | 0.077% (TopMetal2 every 300 um) | 0.078% | 0.077% |
@@ -89,6 +89,9 @@ own timing and the own scripts of the same build. The power row gives release
 
 Closed:
 
+- release 1.2: one `make signoff` from a clean checkout gives SIGNOFF PASS on
+  the three revisions with `power_mw` at most 90 on each and every own script
+  passing, and `signoff run --release` passes on each (run r14);
 - the power table of release 1.1 by class, clock level, unit and register group,
   over the whole workload and over the table load and traffic alone, before any
   change (run r12, `make power-table`, the plan's section Power);
@@ -119,10 +122,6 @@ Closed:
 
 Open, and weaknesses found:
 
-- Release 1.2 needs one `make signoff` from a clean checkout of the final commit,
-  which takes 3.5 to 4.5 hours; run r13 ran its steps one by one. The metal-only
-  revision is not signed off: its complete run failed only on a stale pending row
-  of its power goal, now removed, and needs one more complete run.
 - Global routing ends 739 tracks over the capacity that the flow's layer
   adjustments leave (73 in release 1.1), every such edge with free tracks; its
   tightest area is where the APB region meets the north coefficient macro.
@@ -205,7 +204,8 @@ sign-off run on the placed layout and the floorplan check; the clock tree,
 routing and GDS; the four-state reset simulation, the scan shift simulation
 through every chain and the equivalence check of the routed netlist against
 the RTL; and the sign-off command's `routing`, `slack` and `electrical` checks
-on the routed layout. A clean clone of commit 66ff6da passed it in 20 minutes.
+on the routed layout. A clean clone of commit 3700152 passed it in about 16 minutes
+(`.ci/run`, 950 s).
 
 `make signoff` is the complete sign-off, outside CI. From a clean checkout it
 builds the base from synthesis to GDS, the engineering change (`make eco-db`) and
@@ -218,11 +218,12 @@ default), and beside it the project's own scripts of each revision; it fails if
 any of them fails. The command never runs on two revisions at once: two runs
 together were stopped by the kernel's out-of-memory killer (each run's own
 process holds up to 13 GB, and the DRC deck's sessions about as much again).
-A complete run of the three took 3 hours 18 minutes on fifteen cores
-(run r11: 13 minutes to build, then 61 to 62 minutes of the sign-off command a
-revision, most of it in the kit's extra DRC rules). In run r13 the command took
-about 70 minutes a revision, so a complete run of release 1.2 should take 3.5 to
-4.5 hours. The own scripts are, for the base, the
+A complete run of the three takes 3 hours 18 minutes to 3 hours 20 minutes on
+fifteen cores (run r11, release 1.1: 13 minutes to build, then 61 to 62 minutes of
+the sign-off command a revision; run r14, release 1.2: 10 minutes to build, then 60
+to 65 minutes a revision), most of it in the kit's extra DRC rules, whose time
+varied from 2 to 4 hours for two revisions in release 1.0; allow 3 to 4.5 hours.
+The own scripts are, for the base, the
 floorplan and utilization check, the insertion report, the spare check of every
 stage and its failing self-test, the four-state reset simulation, the APB reset
 testbench and its failing self-test, the scan shift simulation through every
