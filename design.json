@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.8125,
-      "target_ns": 7.8125
+      "period_ns": 7.1429,
+      "target_ns": 7.1429
     },
     {
       "port": "pclk",

@@ -60,14 +60,14 @@ set_output_delay {*}$apb_side -min 0.0 [get_ports {scan_out[15]}]
 # resets
 # rst_n and presetn are asynchronous to both clocks and enter two-stage synchronizers, so
 # they are bounded like a crossing and have no hold check.
-set_max_delay 7.8 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 7.1 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk crossings
 # clk and pclk are asynchronous. Every path between them goes through the request and
 # acknowledge handshake or a synchronizer, so each is bounded to one core period and has no
 # hold check.
-set_max_delay 7.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 7.8 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 7.1 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 7.1 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -3,12 +3,16 @@
 
 import argparse
 import collections
+import json
+import os
 import re
 import sys
 
 OUTPUT_PINS = {"Y", "X", "Q", "Q_N", "GCLK", "A_DOUT", "L_HI", "L_LO"}
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna|tie|filltap)")
-CLOCK_PERIOD_NS = 7.8125
+# the core clock's period, from the design description at the project's root
+with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "design.json")) as design:
+    CLOCK_PERIOD_NS = next(c["period_ns"] for c in json.load(design)["clocks"] if c["port"] == "clk")
 
 
 def parse_netlist(path):

@@ -4,7 +4,7 @@
 # and every port delay is moved by it.
 
 # clocks
-create_clock -name clk -period 7.8125 [get_ports clk]
+create_clock -name clk -period 7.1429 [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -58,7 +58,7 @@ module cf_gate_phase_tb;
     .scan_out(scan_out)
   );
 
-  real clk_period = 7.8125;
+  real clk_period = 7.1429;
   real pclk_period = 20.0;
   int errors = 0;
   int received = 0;
