@@ -19,6 +19,6 @@ read_rtl -top $top {*}$sources
 link_design
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-synthesize -period 7.8125 -stages $stages
+synthesize -period 7.1429 -stages $stages
 report_results
 write_netlist $netlist
