@@ -137,3 +137,18 @@ path-trace:
 		$(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/scripts/path_trace.tcl > $(TRACE_OUT)/path_trace.log 2>&1 \
 		|| { tail -n 5 $(TRACE_OUT)/path_trace.log; exit 1; }
 	grep -h '^cell \|^port \|^group \|slack (' $(TRACE_OUT)/path_trace.log
+
+# failing setup endpoints of a routed layout by class, with each macro's read path and its
+# clock arrivals (the speed grade's measurement); SPEED_SDC names the constraints to time with
+SPEED_SDC ?= $(TIMING_SDC)
+SPEED_CORNER ?= slow
+SPEED_LIMIT ?= 0.0
+SPEED_OUT ?= $(RUN_DIR)/speed_table
+.PHONY: speed-table
+speed-table:
+	mkdir -p $(SPEED_OUT)
+	cd $(SPEED_OUT) && FLOW_HOME=$(FLOW_HOME) RESULTS_DIR=$(RESULTS) TIMING_CORNER=$(SPEED_CORNER) TIMING_SDC=$(SPEED_SDC) \
+		SLACK_LIMIT=$(SPEED_LIMIT) SPEED_TABLE=$(SPEED_OUT)/speed_$(SPEED_CORNER).txt \
+		$(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/scripts/speed_table.tcl > $(SPEED_OUT)/speed_$(SPEED_CORNER).log 2>&1 \
+		|| { tail -n 5 $(SPEED_OUT)/speed_$(SPEED_CORNER).log; exit 1; }
+	sed -n '/^class /,/^all /p;/^read /p' $(SPEED_OUT)/speed_$(SPEED_CORNER).txt
