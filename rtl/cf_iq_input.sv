@@ -43,6 +43,8 @@ module cf_iq_input (
   assign handshake = iq_valid & iq_ready;
 
   // input register
+  // The beat's fields load in every cycle and are read only under beat_valid,
+  // so iq_valid reaches one flop instead of the enables of 68.
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
@@ -51,11 +53,9 @@ module cf_iq_input (
       beat_start <= 1'b0;
     end else begin
       beat_valid <= handshake;
-      if (handshake) begin
-        beat_data <= iq_data;
-        beat_firing <= iq_firing;
-        beat_start <= iq_segment_start;
-      end
+      beat_data <= iq_data;
+      beat_firing <= iq_firing;
+      beat_start <= iq_segment_start;
     end
   end
 

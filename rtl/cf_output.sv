@@ -29,6 +29,7 @@ module cf_output #(
   logic        bypass;
   logic        push;
   logic [5:0]  credits;
+  logic [5:0]  credits_next;
 
   // in-order merge
   // lanes finish in pixel order and never in the same cycle, so an OR suffices
@@ -75,9 +76,12 @@ module cf_output #(
   end
 
   // fifo memory
-  // Each block of eight entries has a gate that opens on merge_valid while the
-  // write pointer is in the block. push follows pwr_ready within the cycle, so it
-  // stays the data enable and never reaches a gate.
+  // Every merged word is written at the write pointer, and push only decides
+  // whether the pointer moves past it, so pwr_ready never reaches the entries.
+  // A bypassed word lands in the free slot at the pointer and is overwritten
+  // later. The slot is free because a merge never arrives while all 32 entries
+  // are held. Each block of eight entries has a gate that opens on merge_valid
+  // while the write pointer is in the block.
   for (genvar b = 0; b < DEPTH / 8; b++) begin : g_block
     logic        block_clk;
     logic [31:0] memory [8];
@@ -93,7 +97,7 @@ module cf_output #(
       for (int e = 0; e < 8; e++) begin
         if (rst) begin
           memory[e] <= '0;
-        end else if (push & (write_pointer == 5'(8 * b + e))) begin
+        end else if (write_pointer == 5'(8 * b + e)) begin
           memory[e] <= merge_word;
         end
       end
@@ -122,20 +126,25 @@ module cf_output #(
   // credits
   // every pair read takes two entries at once, which come back as the port
   // hands the words over
+  // credit_ok and empty are registered from the next count, so that the long
+  // wires to the corner turn and the status start at a flop beside the port.
+  assign credits_next = credits + {5'd0, pop} - {4'd0, pair_start, 1'b0};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= 6'd32;
+      credit_ok <= 1'b1;
+      empty <= 1'b1;
     end else begin
-      credits <= credits + {5'd0, pop} - {4'd0, pair_start, 1'b0};
+      credits <= credits_next;
+      credit_ok <= credits_next >= 6'd2;
+      empty <= credits_next == 6'd32;
     end
   end
 
-  assign credit_ok = credits >= 6'd2;
-  assign empty = credits == 6'd32;
-
   one_result : assert property (@(posedge clk) disable iff (rst !== 1'b0) (result_valid & (result_valid - 1'b1)) == '0);
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && memory_count == 6'(DEPTH)));
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(merge_valid && memory_count == 6'(DEPTH)));
 
   credit_kept : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pair_start && credits < 6'd2));
 
