@@ -57,6 +57,49 @@ apb-reset-selftest:
 			|| { cat $(APB_SELFTEST)/check.log; echo "apb reset selftest: the bench did not reach its verdict"; exit 1; }; \
 		echo "apb reset selftest: $$(grep -h '^APB RESET FAIL' $(APB_SELFTEST)/sim.log), as it must"
 
+# output fifo never written while full, bound into cf_output beside the testbench's runs
+# Each run is a test and the deepest fill that it must reach. The pattern of backpressure
+# holds pwr_ready low for 60 cycles, about 15 words, and config holds it low long enough
+# to fill the fifo to 31, the most that the 32 credits allow beside the port register.
+OUTPUT_FULL = $(CHECKS)/output_full
+OUTPUT_FULL_RUNS ?= backpressure:12 workload:0 config:31
+CLK_PERIOD_NS = $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(PROJECT)/design.json"))["clocks"] if c["port"] == "clk"][0])')
+.PHONY: output-full output-full-selftest
+output-full:
+	mkdir -p $(OUTPUT_FULL)
+	printf '%s\n' $(PROJECT)/tb/cf_tb_pkg.sv $(PROJECT)/tb/cf_tb.sv $(PROJECT)/tb/cf_output_full_check.sv \
+		$(addprefix $(RTL_ROOT)/,$(DESIGN_FILES)) $(KIT_MODELS) > $(OUTPUT_FULL)/files.f
+	cd $(PROJECT) || exit 1; status=0; for run in $(OUTPUT_FULL_RUNS); do \
+		test=$${run%%:*}; \
+		echo "output full: $$test"; \
+		$(PROJECT)/tools/sim_check.sh "OUTPUT FULL" $(OUTPUT_FULL)/$$test.log 300 \
+			$(POPPY) sim -f $(OUTPUT_FULL)/files.f --top cf_tb -nospecify --timescale 1ns/1ps --threads 1 \
+			+test=$$test +period_ns=$(CLK_PERIOD_NS) +full_depth=$${run##*:} || status=1; \
+		if grep -q '^OUTPUT FULL FAIL' $(OUTPUT_FULL)/$$test.log; then status=1; fi; \
+		grep -q '^BENCH PASS' $(OUTPUT_FULL)/$$test.log \
+			|| { echo "output full: no BENCH PASS in $(OUTPUT_FULL)/$$test.log"; status=1; }; \
+	done; exit $$status
+
+# the same bench on a copy of the output block whose credits start at 34, so that a
+# merged word reaches a full fifo while pwr_ready is held low, where the assertion must fail
+OUTPUT_FULL_SELFTEST = $(CHECKS)/output_full_selftest
+output-full-selftest:
+	rm -rf $(OUTPUT_FULL_SELFTEST)
+	mkdir -p $(OUTPUT_FULL_SELFTEST)
+	sed "s/credits <= 6'd32;/credits <= 6'd34;/" $(RTL_ROOT)/rtl/cf_output.sv > $(OUTPUT_FULL_SELFTEST)/cf_output.sv
+	grep -q "credits <= 6'd34;" $(OUTPUT_FULL_SELFTEST)/cf_output.sv \
+		|| { echo "output full selftest: the credit start value was not found in cf_output.sv"; exit 1; }
+	printf '%s\n' $(PROJECT)/tb/cf_tb_pkg.sv $(PROJECT)/tb/cf_tb.sv $(PROJECT)/tb/cf_output_full_check.sv \
+		$(foreach file,$(DESIGN_FILES),$(if $(filter rtl/cf_output.sv,$(file)),$(OUTPUT_FULL_SELFTEST)/cf_output.sv,$(RTL_ROOT)/$(file))) \
+		$(KIT_MODELS) > $(OUTPUT_FULL_SELFTEST)/files.f
+	cd $(PROJECT) && $(PROJECT)/tools/sim_check.sh "OUTPUT FULL" $(OUTPUT_FULL_SELFTEST)/sim.log 300 \
+		$(POPPY) sim -f $(OUTPUT_FULL_SELFTEST)/files.f --top cf_tb -nospecify --timescale 1ns/1ps --threads 1 \
+		+test=config +period_ns=$(CLK_PERIOD_NS) +full_depth=31 > $(OUTPUT_FULL_SELFTEST)/check.log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ]; then echo "output full selftest: the bench passed the changed output block"; exit 1; fi; \
+		grep -q '^OUTPUT FULL FAIL: [0-9]* of [0-9]* merged words arrived at a full output fifo' $(OUTPUT_FULL_SELFTEST)/sim.log \
+			|| { tail -n 5 $(OUTPUT_FULL_SELFTEST)/check.log; echo "output full selftest: the assertion did not fail"; exit 1; }; \
+		echo "output full selftest: $$(grep -h '^OUTPUT FULL FAIL' $(OUTPUT_FULL_SELFTEST)/sim.log), as it must"
+
 # netlist of the layout
 layout-netlist:
 	mkdir -p $(CHECKS)
