@@ -4,7 +4,10 @@
 # failing endpoint (class, slack, startpoint, endpoint) and then, for each class, the
 # count, worst slack and total negative slack. Each SRAM read path is given with its
 # launch (macro clock pin) and capture clock arrivals, so that another clock can be
-# judged from the same figures. An endpoint that falls in no class is counted as
+# judged from the same figures: each macro's read path and the worst path onward from its
+# capture registers are also given with the plan's arrivals (MACRO_ARRIVAL, 1.25 ns, and
+# CAPTURE_ARRIVAL, 2.9 ns) in place of the layout's, computed from the timer's figures
+# with no tree rebuilt. An endpoint that falls in no class is counted as
 # 'other' and printed, never dropped.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(TIMING_CORNER)
@@ -81,6 +84,31 @@ if {$all != [llength $ends]} { error "counted $all of [llength $ends] endpoints"
 puts $out ""
 puts $out "macro read paths: slack, launch clock arrival at A_CLK, capture clock arrival at the flop"
 set block [ord::get_db_block]
+# the registers on a macro's read data nets, through any buffers that repair put there
+proc capture_cells {macro} {
+    set nets {}
+    foreach iterm [$macro getITerms] {
+        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    set cells {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[string match sg13g2_buf* [[$load getMaster] getName]]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            } else {
+                lappend cells [get_cells [$load getName]]
+            }
+        }
+    }
+    if {![llength $cells]} { error "no register on the read data of [$macro getName]" }
+    return $cells
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
     set name [$inst getName]
@@ -100,8 +128,24 @@ foreach inst [$block getInsts] {
     if {[llength $latencies] != 2 || $slack eq ""} {
         error "no read path parsed for $name (latencies '$latencies', slack '$slack')"
     }
-    puts $out [format "read %-40s slack %8.3f  launch %6.3f  capture %6.3f  end %s" $name $slack \
-        [lindex $latencies 0] [lindex $latencies end] [string map {\\ {}} $endpoint]]
+    # the worst path launched from the registers that the read data reaches
+    set captures [capture_cells $inst]
+    set after [find_timing_paths -from $captures -path_delay max -group_path_count 1]
+    if {![llength $after]} { error "no path from the capture registers of $name" }
+    set after_slack [get_property [lindex $after 0] slack]
+    set launch [lindex $latencies 0]
+    set capture [lindex $latencies end]
+    puts $out [format "read %-40s slack %8.3f  launch %6.3f  capture %6.3f  onward %8.3f  end %s" $name $slack \
+        $launch $capture $after_slack [string map {\\ {}} $endpoint]]
+    # the plan's clock: the macro's pin at MACRO_ARRIVAL or earlier and its capture
+    # registers at CAPTURE_ARRIVAL, as arrivals the timer reports, put in place of the
+    # layout's; the onward paths lose what the capture gains
+    set macro_arrival [expr {[info exists ::env(MACRO_ARRIVAL)] ? $::env(MACRO_ARRIVAL) : 1.25}]
+    set capture_arrival [expr {[info exists ::env(CAPTURE_ARRIVAL)] ? $::env(CAPTURE_ARRIVAL) : 2.9}]
+    set earlier [expr {max(0.0, $launch - $macro_arrival)}]
+    set later [expr {$capture_arrival - $capture}]
+    puts $out [format "plan %-40s slack %8.3f  launch %6.3f  capture %6.3f  onward %8.3f" $name \
+        [expr {$slack + $earlier + $later}] [expr {$launch - $earlier}] $capture_arrival [expr {$after_slack - $later}]]
 }
 close $out
 puts "speed table written to $::env(SPEED_TABLE)"
