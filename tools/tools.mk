@@ -151,4 +151,24 @@ speed-table:
 		SLACK_LIMIT=$(SPEED_LIMIT) SPEED_TABLE=$(SPEED_OUT)/speed_$(SPEED_CORNER).txt \
 		$(LAYPNR) -threads $(THREADS) -exit $(PROJECT)/scripts/speed_table.tcl > $(SPEED_OUT)/speed_$(SPEED_CORNER).log 2>&1 \
 		|| { tail -n 5 $(SPEED_OUT)/speed_$(SPEED_CORNER).log; exit 1; }
-	sed -n '/^class /,/^all /p;/^read /p' $(SPEED_OUT)/speed_$(SPEED_CORNER).txt
+	sed -n '/^class /,/^all /p;/^read /p;/^plan /p' $(SPEED_OUT)/speed_$(SPEED_CORNER).txt
+
+# the routed layout's signal pins against the committed pin list, and the same compare with
+# one pin of the list moved by 5 um, which must fail
+PIN_CHECK_OUT ?= $(RUN_DIR)/pin_check
+.PHONY: pin-check pin-check-selftest
+pin-check:
+	mkdir -p $(PIN_CHECK_OUT)
+	ROUTED_ODB=$(RESULTS)/6_final.odb PIN_ORDER=$(PIN_CHECK_OUT)/pins.csv $(LAYPNR) -threads $(THREADS) -exit \
+		$(PROJECT)/scripts/pin_order.tcl > $(PIN_CHECK_OUT)/pin_order.log 2>&1 \
+		|| { tail -n 5 $(PIN_CHECK_OUT)/pin_order.log; exit 1; }
+	python3 $(PROJECT)/scripts/check_pins.py $(PROJECT)/scripts/pin_order.csv $(PIN_CHECK_OUT)/pins.csv
+
+pin-check-selftest:
+	mkdir -p $(PIN_CHECK_OUT)
+	awk -F, -v OFS=, '$$1 == "pwr_ready" { $$8 += 5; $$10 += 5 } { print }' $(PROJECT)/scripts/pin_order.csv \
+		> $(PIN_CHECK_OUT)/moved.csv
+	! cmp -s $(PROJECT)/scripts/pin_order.csv $(PIN_CHECK_OUT)/moved.csv || { echo "pin check selftest: nothing moved"; exit 1; }
+	if python3 $(PROJECT)/scripts/check_pins.py $(PROJECT)/scripts/pin_order.csv $(PIN_CHECK_OUT)/moved.csv; then \
+		echo "PIN CHECK SELFTEST FAIL: a moved pin passed"; exit 1; fi
+	@echo "PIN CHECK SELFTEST PASS: the moved pin failed the check"
