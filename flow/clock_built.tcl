@@ -145,7 +145,7 @@ utl::info FLW 965 "clock reach: $reached sinks moved to a nearer leaf"
 # between branches. Each branch head is padded with small buffers until its registers' mean
 # arrival at the slow corner meets the latest branch, and each SRAM driver until it leads that
 # arrival by the macro lead.
-set macro_lead 1.0
+set macro_lead 1.25
 set ::clock_pad_cell [[ord::get_db] findMaster sg13g2_buf_2]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -216,35 +216,61 @@ proc pad {head input count} {
 }
 
 # branch heads: taps and gates carry registers, SRAM drivers carry macros
+# The gates of the SRAMs' capture registers are padded later than the other branches, by
+# capture_lag but to no more than capture_ceiling, and the SRAM drivers lead the other
+# branches by macro_lead. The read path takes about 8.7 ns from the macro's clock at the
+# slow corner, and the registers after the capture have several ns to spare. The ceiling
+# keeps the capture registers under the 3.0 ns cap with about 0.1 ns to spare.
+set capture_lag 0.36
+set capture_ceiling 2.80
+set capture_gates 0
 set heads {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[string match clk_tap_* $name]} {
-        dict set heads $inst [list A X 0.0]
+        dict set heads $inst [list A X branch]
     } elseif {[string match clk_macro_* $name]} {
-        dict set heads $inst [list A X $macro_lead]
+        dict set heads $inst [list A X macro]
+    } elseif {[regexp {^(u_pair[0-3]\.u_gate_[ab]|g_copy\[[01]\]\.u_copy\.u_capture_gate)\.} [string map {\\ ""} $name]]} {
+        dict set heads $inst [list CLK GCLK capture]
+        incr capture_gates
     } elseif {[string match sg13g2_*lgcp_* $master]} {
-        dict set heads $inst [list CLK GCLK 0.0]
+        dict set heads $inst [list CLK GCLK branch]
     }
 }
+if {$capture_gates != 10} { utl::error FLW 955 "found $capture_gates capture gates of the SRAMs, expected 10" }
 set loads {}
 dict for {head pins} $heads {
     dict set loads $head [clock_loads [[$head findITerm [lindex $pins 1]] getNet]]
 }
 
-# The target is the latest branch before padding. A pad buffer adds about 0.12 ns.
+# The target is the latest register branch before padding, and each head is padded to its
+# own aim. A pad buffer adds about 0.12 ns.
 set step 0.12
 for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set arrival {}
     dict for {head pins} $heads {
-        dict set arrival $head [expr {[mean_arrival [dict get $loads $head]] + [lindex $pins 2]}]
+        dict set arrival $head [mean_arrival [dict get $loads $head]]
     }
-    if {$round == 1} { set target [tcl::mathfunc::max {*}[dict values $arrival]] }
+    if {$round == 1} {
+        set latest 0.0
+        dict for {head pins} $heads {
+            if {[lindex $pins 2] eq "branch" && [dict get $arrival $head] > $latest} {
+                set latest [dict get $arrival $head]
+                set setter [$head getName]
+            }
+        }
+        set target $latest
+        set aim [dict create branch $target macro [expr {$target - $macro_lead}] \
+            capture [expr {min($target + $capture_lag, max($target, $capture_ceiling))}]]
+        utl::info FLW 954 [format "clock balance: target %.3f ns set by %s, SRAMs %.3f ns, capture registers %.3f ns" \
+            $target $setter [dict get $aim macro] [dict get $aim capture]]
+    }
     set added 0
     dict for {head pins} $heads {
-        set count [expr {int(floor(($target - [dict get $arrival $head]) / $step + 0.4))}]
+        set count [expr {int(floor(([dict get $aim [lindex $pins 2]] - [dict get $arrival $head]) / $step + 0.4))}]
         if {$count > 0 && $round < 6} {
             pad $head [lindex $pins 0] $count
             incr added $count
@@ -256,7 +282,7 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 dict for {head pins} $heads {
     utl::info FLW 952 [format "clock branch %-60s %4d sinks, %.3f ns%s" [$head getName] [llength [dict get $loads $head]] \
-        [expr {[dict get $arrival $head] - [lindex $pins 2]}] [expr {[lindex $pins 2] > 0 ? " (macro)" : ""}]]
+        [dict get $arrival $head] [expr {[lindex $pins 2] eq "branch" ? "" : " ([lindex $pins 2])"}]]
 }
 
 # constraints with the tree built
@@ -271,8 +297,18 @@ report_clock_latency -scene fast
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# the trunk stays as laid
+# the trunk stays as laid, and the SRAMs' capture registers keep their smallest drive
 foreach inst [get_cells {clk_trunk_* clk_tap_* clk_macro_* clk_gate_* clk_pad_*}] { set_dont_touch $inst }
+set capture_registers 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {![regexp {^(u_pair[0-3]\.capture_[ab]|g_copy\[[01]\]\.u_copy\.row_data)\[} [string map {\\ ""} [$inst getName]]]} continue
+    $inst setDoNotTouch 1
+    incr capture_registers
+}
+if {$capture_registers != 14 * 64} {
+    utl::error FLW 956 "found $capture_registers capture registers of the SRAMs, expected [expr {14 * 64}]"
+}
 
 # setup and hold repair at both corners
 repair_timing_helper

@@ -52,7 +52,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # repair
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# the router's timer read the worst path 0.11 ns better than sign-off in release 1.2
+export SETUP_SLACK_MARGIN = 0.1
 
 # routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3

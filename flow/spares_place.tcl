@@ -36,3 +36,5 @@ foreach {cluster prefix count clocks} $clusters {
     }
 }
 utl::info FLW 973 "spare cells: $moved placed at their units and released for detailed placement"
+
+source [file join [file dirname [info script]] capture_place.tcl]
