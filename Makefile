@@ -47,7 +47,7 @@ check-floorplan: flow-place
 layout-check: route
 	$(SIGNOFF) run $(CONFIG) --only routing,slack,electrical --out build/signoff/layout
 
-ci: model-test bench apb-reset apb-reset-selftest place early check-floorplan route checks layout-check
+ci: model-test bench apb-reset apb-reset-selftest output-full output-full-selftest pin-check-selftest place early check-floorplan route pin-check checks layout-check
 
 # complete sign-off, outside ci
 # The three revisions are built first: the base to GDS, the engineering change and the
@@ -167,13 +167,14 @@ ir-600:
 	python3 scripts/feed_points.py --pitch 600 $(RESULTS)/final.def >> build/ir600/balcarce_cf.toml
 	$(SIGNOFF) run build/ir600/balcarce_cf.toml --only ir -j 4 --out build/signoff/ir600
 
-# own scripts: floorplan and utilization, insertion delay and skew, reset, APB transfers
-# across resets and the failing self-test of that bench, scan shift, equivalence, and the
-# proofs of the surviving mutants
+# own scripts: floorplan and utilization, insertion delay and skew, spare cells, pins against
+# the committed pin list and the failing self-test of that compare, reset, APB transfers across
+# resets and the failing self-test of that bench, the output FIFO's fill and its failing
+# self-test, scan shift, equivalence, and the proofs of the surviving mutants
 signoff-scripts:
 	status=0; \
 	mkdir -p build/signoff; \
-	for target in check-floorplan flow-clock spare-check reset-x apb-reset apb-reset-selftest scan-flush equiv mutant-proofs; do \
+	for target in check-floorplan flow-clock spare-check pin-check pin-check-selftest reset-x apb-reset apb-reset-selftest output-full output-full-selftest scan-flush equiv mutant-proofs; do \
 		$(MAKE) $$target > build/signoff/$$target.log 2>&1 && echo "$$target: pass" || { echo "$$target: FAIL (build/signoff/$$target.log)"; status=1; }; \
 	done; \
 	exit $$status
