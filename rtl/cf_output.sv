@@ -109,15 +109,18 @@ module cf_output #(
   end
 
   // port register
+  // Under load_output, from_memory is a non-empty memory and bypass a merge into an
+  // empty one, so the selection is written without load_output and pwr_ready reaches
+  // the port register's enable alone.
   always_ff @(posedge clk) begin
     if (rst) begin
       pwr_valid <= 1'b0;
       pwr_data <= '0;
     end else if (load_output) begin
-      pwr_valid <= from_memory | bypass;
-      if (from_memory) begin
+      pwr_valid <= (memory_count != 6'd0) | merge_valid;
+      if (memory_count != 6'd0) begin
         pwr_data <= memory_word[read_pointer];
-      end else if (bypass) begin
+      end else if (merge_valid) begin
         pwr_data <= merge_word;
       end
     end
