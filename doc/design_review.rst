@@ -12,7 +12,10 @@ plan of the spare cells and the metal-only change against the statement of
 work and the specification and RTL of release 1.0, also with nothing run.
 Cases P1 to P4 came from a reading of the plan of the power recovery against
 the statement of work and the landed specification, RTL, flow and run records
-of release 1.1, with nothing run.
+of release 1.1, with nothing run. Cases S1 and S2 came from a reading of the
+plan of the 140 MHz speed grade against the statement of work, the SRAM's
+Liberty and the landed RTL, flow and run records of release 1.2, with nothing
+run.
 The plan and the interface specification carry every fix, and each case now has
 a testbench run or a flow run that covers it.
 
@@ -236,6 +239,29 @@ a testbench run or a flow run that covers it.
        the stream-port paths left out, and its saving counted only from a
        sign-off run.
      - not applied, because the gates alone meet the budget (run r13)
+   * - S1
+     - At 7.1429 ns the worst read path needs a lead of about 1.58 ns from the
+       SRAM clock to its capture register. The SRAM pins sit at 1.377 to
+       1.539 ns, so with the capture registers at the full 3.0 ns the latest
+       macro still fails by about 0.1 ns.
+     - high
+     - The lead is derived from the insertion cap: the SRAMs earlier, the
+       capture registers later but under the cap, and each capture register in
+       front of its read data pin at the smallest drive. Release 1.2's layout
+       is timed at the new period before any RTL change.
+     - release 1.2's layout timed at 7.1429 ns with each macro's read path and
+       lead at both corners, run r15; the read paths and SRAM leads of the new
+       base at sign-off, run r16
+   * - S2
+     - ``pwr_ready`` reaches the port register, both pointers, the count and
+       the credits besides the FIFO, and the credits feed ``credit_ok`` to the
+       spine; the credits had -0.23 ns at 7.1429 ns in a first placement.
+     - medium
+     - Every register that ``pwr_ready`` reaches is named and held in a region
+       beside the east pins, ``credit_ok`` is a register output, and the FIFO
+       no longer takes ``pwr_ready`` into its write enable.
+     - each such endpoint's slack at 7.1429 ns on release 1.2's layout, run
+       r15, and again at sign-off, run r16
 
 Results of the runs
 ===================

@@ -105,7 +105,7 @@ Clocks
      - frequency
      - notes
    * - ``clk``
-     - 128 MHz
+     - 140 MHz
      - core clock, system-synchronous with both neighbours
    * - ``pclk``
      - 50 MHz
@@ -168,7 +168,7 @@ Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF.
      - ``clk``, chain 15 ``pclk``
 
 ``rst_n`` and ``presetn`` enter two-stage synchronizers. They are bounded by a
-maximum delay of 7.8 ns from the pin and have no hold requirement. ``scan_en``
+maximum delay of 7.1 ns from the pin and have no hold requirement. ``scan_en``
 is held at 0 in the functional mode and at 1 in the shift mode.
 
 Resets

@@ -31,7 +31,7 @@ The module header lists the ports in the order of this table. The top module is
      - 1
      - west
      -
-     - core clock, 128 MHz
+     - core clock, 140 MHz
    * - ``rst_n``
      - in
      - 1
@@ -311,7 +311,7 @@ pixel ``2j+1`` follows pixel ``2j`` by 5 cycles and pair ``j+1`` follows pair
 settings.
 
 With ``iq_valid`` and ``pwr_ready`` held high and four lanes, the block takes
-one beat a cycle (32 Mpixel/s at 128 MHz, one pixel per 16 cycles per lane).
+one beat a cycle (35 Mpixel/s at 140 MHz, one pixel per 16 cycles per lane).
 After the first two segments ``iq_ready`` stays high except for at most one
 stall of at most 3 cycles at a segment start, while the stream settles into the
 read grid. The two hand-overs of an ensemble set have six cycles to spare between

@@ -13,7 +13,8 @@ pixel, and filters the pixel's ensemble with one of 64 precomputed 8x8 complex
 projection matrices that the two estimates select. The power that is left after
 the projection leaves as a 24-bit value with the two bins beside it.
 
-The block is built in IHP SG13G2 as one flat level, ``balcarce_cf``, at 128 MHz.
+The block is built in IHP SG13G2 as one flat level, ``balcarce_cf``, at 140 MHz
+(release 1.3; release 1.2 and earlier ran at 128 MHz).
 It contains fourteen ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs and 123,711
 standard cells at four lanes, as synthesized (``make flow-synth``). The number of
 lanes is the parameter ``LANES`` (4 planned, 2 accepted). The same synthesis
@@ -23,8 +24,8 @@ port is APB on its own 50 MHz clock. Ports and registers are specified in the
 BALCARCE-CF interface specification, which this plan does not repeat.
 
 One input beat carries two complex samples of one firing, which is eight receive
-lines at the 32 MHz IQ rate. A pixel needs eight firings, so the input carries
-one pixel every four core cycles (32 Mpixel/s). A lane filters one pixel in 16
+lines at the 35 MHz IQ rate. A pixel needs eight firings, so the input carries
+one pixel every four core cycles (35 Mpixel/s). A lane filters one pixel in 16
 cycles, and four lanes match the input rate.
 
 Data flow
@@ -575,8 +576,8 @@ Clocks, resets and crossings
      - period
      - domain
    * - ``clk``
-     - 128 MHz
-     - 7.8125 ns
+     - 140 MHz
+     - 7.1429 ns
      - everything except the APB registers
    * - ``pclk``
      - 50 MHz
@@ -622,7 +623,7 @@ first pair read of each segment. The estimator samples the active thresholds as 
 pair enters it, and each lane samples ``OUT_SHIFT`` with its pixel, so every
 pixel of a segment is processed with one set of settings.
 
-Every crossing path is bounded by a maximum delay of one core period (7.8 ns)
+Every crossing path is bounded by a maximum delay of one core period (7.1 ns)
 and has no hold check, because the held data is stable for at least two cycles
 of the receiving clock before it is sampled.
 
@@ -641,8 +642,8 @@ outputs and ``iq_ready`` (output data must not change until about 0.7 ns after
 the mean arrival). ``pwr_ready`` comes from the scan converter's tree of the same
 insertion, so its setup budget gets the same addition. The difference is taken at
 the slow corner, where the 3.0 ns agreement is defined, and is applied at both
-corners. This leaves about 2.9 ns for the west input buffers and the wire to the
-input register, and may need hold buffers on the 34 outputs at the fast corner.
+corners. At 7.1429 ns this leaves about 2.3 ns for the west input buffers and the wire to
+the input register, and may need hold buffers on the 34 outputs at the fast corner.
 
 Test and clock gating
 =====================
@@ -1591,3 +1592,112 @@ Rules for the new gates:
 The APB block is held by a placement region near its north-edge pins, because
 the placer moved it 640 um south in release 1.1 (run r09), at a cost of 73 ps on
 the path from ``pwr_ready`` into the output stage.
+
+Speed grade
+===========
+
+Release 1.3 runs ``clk`` at 140 MHz (7.1429 ns), for a beamformer at a 35 MHz IQ
+rate, so that four lanes take 35 Mpixel/s. The APB clock, the scan shift clock,
+the uncertainties, the derates, the insertion cap, the port budgets in
+nanoseconds, the latency, the throughput in cycles, the outline, the drop limit,
+the layers and the power budget stay as in release 1.2. Crossings and the
+asynchronous inputs are bounded by 7.1 ns. Release 1.2 stays buildable from its
+commit.
+
+Failing endpoints of release 1.2
+--------------------------------
+
+Release 1.2's routed layout, timed at 7.1429 ns with nothing changed, misses by
+0.553 ns at sign-off, with 969 of 25,014 endpoints failing (run r15). The
+router's timer, which reads 0.11 ns better, counts them by class:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 12 32
+
+   * - class
+     - endpoints
+     - worst (ns)
+     - cause
+   * - SRAM read to capture register
+     - 33
+     - -0.444
+     - capture registers far from their read data pins on three macros
+   * - SRAM address, data and enables
+     - 0
+     -
+     -
+   * - ``pwr_ready`` into the output stage
+     - 339
+     - -0.400
+     - ``push`` enables the 1,024 FIFO flops; credits, pointers, count and
+       port register reached across the output stage
+   * - port register to ``pwr_data``
+     - 12
+     - -0.227
+     - port register away from the east pins
+   * - IQ input
+     - 5
+     - -0.281
+     - ``iq_valid`` enables the 68 flops of the input register
+   * - lanes' products and row sums
+     - 240
+     - -0.359
+     - synthesis and repair aimed at 7.8125 ns
+   * - estimator chain
+     - 32
+     - -0.249
+     - synthesis and repair aimed at 7.8125 ns
+   * - clock gate enables, APB block, crossings
+     - 0
+     -
+     -
+
+The SRAM clock pins sit at 1.377 to 1.539 ns at the slow corner and 0.636 to
+0.673 ns at the fast one, a lead of 0.94 to 1.11 ns and 0.41 to 0.45 ns on the
+registers' mean. With every SRAM pin at 1.25 ns and the capture registers at
+2.9 ns, computed from the same paths, the latest macro's read path closes with
++0.382 ns in the router's timer, about +0.27 ns at sign-off. The read paths
+differ by up to 0.9 ns between macros whose clocks are within 0.16 ns, so the
+wire from the read data pin to its register decides more than the clock does.
+
+Changes
+-------
+
+Each change keeps the cycle behaviour at every port, so the model, the test
+cases and the testbench stand.
+
+* Output FIFO. Every merged word is written at the write pointer, and ``push``
+  only moves the pointer and the count. A bypassed word lands in the free slot at
+  the pointer. The slot is free because a merged word never arrives while all 32
+  entries are held, since the corner turn starts a pair only with two credits
+  and the credits count the port register too. An assertion in a bench file of
+  its own shows this over the testbench's runs, which fill the FIFO to 31
+  entries (``make output-full``).
+* ``credit_ok`` and ``empty`` are registered from the next credit count.
+  The port register, both pointers, the count, the credits and ``credit_ok``
+  are held in a placement region within 150 um of the east pins, so that
+  ``pwr_ready`` stays inside it and ``credit_ok`` carries the long wire to the
+  corner turn.
+* Input register. Its fields load in every cycle and are read only under
+  ``beat_valid``, so ``iq_valid`` reaches one flop.
+* SRAM reads. Each capture register is placed in front of its read data pin,
+  outside the macro halo, and held at the smallest drive once the tree is built.
+  The branch balance leads the register branches by 1.25 ns at the SRAM
+  drivers, and pads the ten capture gates later than the other branches, by up
+  to 0.36 ns but to no more than 2.80 ns.
+* Repair. Synthesis and the layout repair now aim at 7.1429 ns. Setup is
+  repaired with a margin of 0.3 ns, and long nets are kept under 80% of their
+  slew and capacitance limits, because the sign-off command read the routed
+  layout's worst paths about 0.3 ns worse than the repair after global routing
+  (run r16).
+* Pins. The floorplan places every signal pin from the committed pin list of
+  release 1.2, since the chip top is built to it, and ``make pin-check``
+  compares each pin's side, layer, order and place with that list.
+* APB region. The region keeps 50 um off the mouth of the north pair's channel
+  and off the north coefficient macro, where global routing overflowed with the
+  block against both.
+
+The lanes and the estimator needed no register moved: laid out from the same
+RTL with synthesis and repair aimed at the new period (run r16, trial t1), every
+lane and estimator endpoint met in the router's timer.
