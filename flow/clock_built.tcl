@@ -224,11 +224,18 @@ proc pad {head input count} {
 set capture_lag 0.36
 set capture_ceiling 2.80
 set capture_gates 0
+# The output port's tap is padded two buffers later than the other branches. pwr_ready
+# arrives 4.6 ns after the block's mean arrival and enables the 33 flops of the port
+# register through the FIFO's read selection, which sign-off read 0.155 ns short in a trial,
+# and the paths from that register to the east pins had 0.29 ns or more to spare.
+set port_lag 0.24
 set heads {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[string match clk_tap_* $name]} {
+    if {$name eq "clk_tap_output"} {
+        dict set heads $inst [list A X port]
+    } elseif {[string match clk_tap_* $name]} {
         dict set heads $inst [list A X branch]
     } elseif {[string match clk_macro_* $name]} {
         dict set heads $inst [list A X macro]
@@ -239,6 +246,7 @@ foreach inst [$block getInsts] {
         dict set heads $inst [list CLK GCLK branch]
     }
 }
+if {![llength [lsearch -all [dict values $heads] {* port}]]} { utl::error FLW 958 "no clock tap of the output port" }
 if {$capture_gates != 10} { utl::error FLW 955 "found $capture_gates capture gates of the SRAMs, expected 10" }
 set loads {}
 dict for {head pins} $heads {
@@ -263,7 +271,7 @@ for {set round 1} {$round <= 6} {incr round} {
             }
         }
         set target $latest
-        set aim [dict create branch $target macro [expr {$target - $macro_lead}] \
+        set aim [dict create branch $target port [expr {$target + $port_lag}] macro [expr {$target - $macro_lead}] \
             capture [expr {min($target + $capture_lag, max($target, $capture_ceiling))}]]
         utl::info FLW 954 [format "clock balance: target %.3f ns set by %s, SRAMs %.3f ns, capture registers %.3f ns" \
             $target $setter [dict get $aim macro] [dict get $aim capture]]
@@ -309,6 +317,43 @@ foreach inst [$block getInsts] {
 if {$capture_registers != 14 * 64} {
     utl::error FLW 956 "found $capture_registers capture registers of the SRAMs, expected [expr {14 * 64}]"
 }
+
+# clock gate enables
+# A gate stands beside its registers and its enable's logic beside the enable's sources, up to
+# 1.4 mm away, and the layout repair left such nets from small drivers over the slew limit at
+# sign-off. Each enable net longer than 400 um gets buffers along the way, one every 500 um.
+set enable_cell [[ord::get_db] findMaster sg13g2_buf_4]
+set enable_buffers 0
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
+    set pin [$gate findITerm GATE]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x0 y0
+    lassign [$gate getLocation] x1 y1
+    set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / [$block getDefUnits]}]
+    if {$length <= 400.0} continue
+    set count [expr {int(ceil($length / 500.0)) - 1}]
+    if {$count < 1} { set count 1 }
+    $pin disconnect
+    set feed $net
+    for {set index 1} {$index <= $count} {incr index} {
+        set name "gate_enable_buffer_[llength [$block getInsts]]"
+        set buffer [odb::dbInst_create $block $enable_cell $name]
+        set fraction [expr {double($index) / ($count + 1)}]
+        $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        set next [odb::dbNet_create $block "${name}_out"]
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $next
+        set feed $next
+        incr enable_buffers
+    }
+    $pin connect $feed
+}
+utl::info FLW 957 "clock gate enables: $enable_buffers buffers on enable nets over 400 um"
+detailed_placement
 
 # setup and hold repair at both corners
 repair_timing_helper

@@ -53,10 +53,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # repair
 export HOLD_SLACK_MARGIN = 0.1
 # The sign-off command read the routed layout's worst paths 0.2 ns worse than the router's
-# timer, and about 0.3 ns worse than the repair after global routing, at 7.1429 ns. Repair aims
+# timer, and 0.32 ns worse than the repair after global routing, at 7.1429 ns. Repair aims
 # past that, and keeps long nets from weak drivers under 80% of the slew and capacitance
 # limits, where the readings differ most.
-export SETUP_SLACK_MARGIN = 0.3
+export SETUP_SLACK_MARGIN = 0.35
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
