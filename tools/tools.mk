@@ -16,7 +16,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk 
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: spare-check flow-synth synth-units flow-floorplan flow-place flow-picture flow-timing flow-check flow-early \
-	flow-cts flow-grt flow-route flow-route-timing flow-route-picture flow-clock
+	flow-cts flow-grt flow-route flow-close flow-route-timing flow-route-picture flow-clock
 
 # synthesis
 $(RUN_DIR)/rtl_files.txt: $(PROJECT)/design.json
@@ -84,10 +84,20 @@ flow-grt: flow-cts
 flow-route: flow-grt
 	$(ORFS) route
 	$(ORFS) finish
+	$(MAKE) -f $(PROJECT)/tools/tools.mk RUN=$(RUN) flow-close
 	cd $(RUN_DIR) && RESULTS_DIR=$(RESULTS) $(LAYPNR) -exit $(PROJECT)/flow/final_def.tcl > $(RUN_DIR)/final_def.log 2>&1
 	$(MAKE) -f $(PROJECT)/tools/tools.mk RUN=$(RUN) flow-route-timing flow-route-picture flow-clock
 
 TIMING_SDC ?= $(PROJECT)/constraints/func.sdc
+
+# closure round on the routed database, then the flow's final report and GDS of its result
+flow-close:
+	cd $(RUN_DIR) && RESULTS_DIR=$(RESULTS) CLOSE_SDC=$(TIMING_SDC) $(LAYPNR) -threads $(THREADS) -exit \
+		$(PROJECT)/flow/close_stage.tcl > $(RUN_DIR)/close_stage.log 2>&1 \
+		|| { grep -h 'ERROR\|Error' $(RUN_DIR)/close_stage.log | head -n 5; echo "closure round failed, see $(RUN_DIR)/close_stage.log"; exit 1; }
+	grep -h '^closure: \|^worst slack\|^tns' $(RUN_DIR)/close_stage.log
+	$(ORFS) do-6_report do-gds > $(RUN_DIR)/close_report.log 2>&1 || { tail -n 20 $(RUN_DIR)/close_report.log; exit 1; }
+
 flow-route-timing:
 	for corner in slow fast; do \
 		cd $(RUN_DIR) && RESULTS_DIR=$(RESULTS) TIMING_CORNER=$$corner TIMING_SDC=$(TIMING_SDC) $(LAYPNR) -threads $(THREADS) -exit \
