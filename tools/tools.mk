@@ -95,7 +95,7 @@ flow-close:
 	cd $(RUN_DIR) && RESULTS_DIR=$(RESULTS) CLOSE_SDC=$(TIMING_SDC) $(LAYPNR) -threads $(THREADS) -exit \
 		$(PROJECT)/flow/close_stage.tcl > $(RUN_DIR)/close_stage.log 2>&1 \
 		|| { grep -h 'ERROR\|Error' $(RUN_DIR)/close_stage.log | head -n 5; echo "closure round failed, see $(RUN_DIR)/close_stage.log"; exit 1; }
-	grep -h '^closure: \|^worst slack\|^tns' $(RUN_DIR)/close_stage.log
+	grep -h '^closure round \|^worst slack\|^tns' $(RUN_DIR)/close_stage.log
 	$(ORFS) do-6_report do-gds > $(RUN_DIR)/close_report.log 2>&1 || { tail -n 20 $(RUN_DIR)/close_report.log; exit 1; }
 
 flow-route-timing:
