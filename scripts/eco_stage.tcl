@@ -444,7 +444,15 @@ set missed 0
 foreach corner {slow fast} {
     foreach delay {max min} {
         report_checks -corner $corner -path_delay $delay -through $eco_pins -group_path_count 3 -digits 3 -format end
-        foreach path [find_timing_paths -through $eco_pins -path_delay $delay -corner $corner -group_path_count 1] {
+        # scan_en is free in the flow's constraints and timed at the core clock there, but it
+        # only switches in the shift mode, at 40 ns, so its paths are left to sign-off's modes
+        set reported {}
+        foreach path [find_timing_paths -through $eco_pins -path_delay $delay -corner $corner -group_path_count 50 \
+                -endpoint_path_count 1] {
+            if {$delay eq "max" && [get_full_name [get_property $path startpoint]] eq "scan_en"} continue
+            set group [get_property $path endpoint_clock]
+            if {$group in $reported} continue
+            lappend reported $group
             set slack [get_property $path slack]
             set endpoint [get_full_name [get_property $path endpoint]]
             puts [format "eco timing: %s %s slack %.3f ns at %s" $corner [expr {$delay eq "max" ? "setup" : "hold"}] $slack $endpoint]
