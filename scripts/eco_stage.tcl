@@ -447,7 +447,7 @@ foreach corner {slow fast} {
         # scan_en is free in the flow's constraints and timed at the core clock there, but it
         # only switches in the shift mode, at 40 ns, so its paths are left to sign-off's modes
         set reported {}
-        foreach path [find_timing_paths -through $eco_pins -path_delay $delay -corner $corner -group_path_count 50 \
+        foreach path [find_timing_paths -through $eco_pins -path_delay $delay -corner $corner -group_path_count 50 -sort_by_slack \
                 -endpoint_path_count 1] {
             if {$delay eq "max" && [get_full_name [get_property $path startpoint]] eq "scan_en"} continue
             set group [get_property $path endpoint_clock]
