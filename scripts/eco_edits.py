@@ -654,6 +654,14 @@ def main():
             break
         edits["removes"] += dead
 
+    # an equal net whose driver was swept is no source for the stage's choice
+    removed = set(edits["removes"])
+    for key, names in edits["signals"].items():
+        kept = [net for net in names if not (net in base.driver and base.driver[net][0] in removed)]
+        if not kept:
+            die(f"signal {key} keeps no net with a driver after the sweep")
+        edits["signals"][key] = kept
+
     differ = compare()
     if differ:
         die(f"{len(differ)} endpoints still differ after the edits, first {differ[0]}")
