@@ -381,12 +381,69 @@ so it gave no answer. The draws on the gated RTL as built do not draw it, and
 the gate phase testbench, run in the simulator on a copy of the gated RTL with
 that gate on the inverted clock, reported 1,814 wrong words.
 
+Speed grade of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes three places of the RTL for the 140 MHz speed grade (the
+plan, section Speed grade), each with the cycle behaviour at every port kept:
+the output FIFO writes every merged word at its write pointer, ``credit_ok``
+and ``empty`` are registered from the next credit count, the port register's
+selection no longer passes through ``load_output``, and the input register's
+fields load in every cycle. The model and the test cases are unchanged, and the
+testbench passes every run at 7.1429 ns (15 of 15 items of ``bench``, 752 lines
+and 280 branches covered).
+
+The FIFO's write is safe only while a merged word never arrives with all 32
+entries held, since the slot at the write pointer must be free.
+``tb/cf_output_full_check.sv`` is bound into ``cf_output`` and asserts it over
+the testbench's ``backpressure``, ``workload`` and ``config`` runs, and reports
+the deepest fill of each (``make output-full``). The ``config`` run fills the
+FIFO to 31 entries, the most that the 32 credits allow while the port register
+holds a word, ``backpressure`` to 14 and ``workload`` to none, so the bars are 31,
+12 and 0. ``make output-full-selftest`` runs the ``config`` test on a copy whose
+credits start at 34, and the check fails there (1 of 5,120 merged words at a
+full FIFO). A copy whose corner turn may start a pair with one credit left
+passes all three runs, because no pair started with fewer than two credits, so
+that case is not covered by any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 36
+
+   * - draw
+     - RTL
+     - overall
+     - control
+     - survivors
+   * - ``--seed 7``
+     - base of release 1.3
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+     - 0, 17, 93, 101 and 106, argued as in release 1.1; 7, argued below
+   * - ``--seed 7``
+     - changed RTL of release 1.3
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+     - 0, 17, 93, 102 and 107, argued as in release 1.1; 7, argued below
+
+Survivor 7 of the second draw holds the test enable of the FIFO's fourth block
+gate at 1, so that gate clocks its eight entries in every cycle. Each such
+cycle writes the merged word into the entry at the write pointer when the
+pointer lies in that block, also without a merge. That entry is the free slot:
+the FIFO holds at most 31 words, as ``make output-full`` shows on every run, so
+the write pointer never reaches an unread word, and the word written is
+overwritten before it is read. The mutant changes no output. It is argued, not
+proved.
+
 Own checks
 ----------
 
-The four-state reset simulation, the scan shift simulation through every chain
-and the equivalence check of the flow's netlist are described in the tool
-notes under ``tools/`` and run from the Makefile. The tools that run each step
+The four-state reset simulation, the scan shift simulation through every chain,
+the equivalence check of the flow's netlist, the output FIFO check and the
+compare of the routed pins with the committed pin list (``make pin-check``, which
+failed on the layout of a trial that placed the pins afresh, with 165 of 222 pins
+off the list, and whose self-test moves one pin by 5 um) are described in the
+tool notes under ``tools/`` and run from the Makefile. The tools that run each step
 are named only there.
 
 APB transfers across resets
