@@ -134,6 +134,24 @@ area, macros included. A dash marks a stage that the run did not reach.
      - 739 (adjusted capacity, all with free tracks)
      - 0
      - 3.633
+   * - r15
+     - b73e87d
+     - release 1.2's layout (r14) timed at 7.1429 ns: sign-off's timing checks and the failing endpoints by class
+     - -0.553
+     - -131.9
+     - +0.055 (fast)
+     - 739 (release 1.2's layout)
+     - -
+     - 3.633
+   * - r16
+     - be1aeee
+     - release 1.3 base at 7.1429 ns after eight trials, sign-off: SIGNOFF PASS with --record; change rebuilt, its run fails equiv, gatesim and frozen
+     - +0.032
+     - 0.000
+     - +0.071 (fast)
+     - 523 (adjusted capacity, all with free tracks)
+     - 0
+     - 3.636
 
 Records
 -------
@@ -167,13 +185,22 @@ Records
   revisions.
 * ``r14_release.rst``: release 1.2, one ``make signoff`` of the three revisions
   from a clean clone, its time, and the ``--release`` runs.
+* ``r15_speed_table.rst``: release 1.2's layout at 7.1429 ns, its failing
+  endpoints by class, each SRAM's pin and lead at both corners, and the plan's
+  clock computed from the read paths.
+* ``r16_speed_grade.rst``: the eight trials of the base at 7.1429 ns, the
+  closure rounds on the routed database, the base's sign-off, and its power
+  against release 1.2's.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded for the
-three revisions of release 1.2 in run r13; run r14 recorded the same values. It
-is written by ``signoff run --record``.
+base of release 1.3 in run r16, and for the change and the metal-only change of
+release 1.2 in run r13 (run r14 recorded the same values). It is written by
+``signoff run --record``.
 
 The pictures in ``images/`` are written by the flow's picture targets
 (``flow-picture``, ``flow-route-picture``), by ``make eco-picture``, by
 ``make spare-picture`` and by ``make gate-picture``; the
 routed ones of r05, r06, r08, r10 and r13 were then reduced to 1,000 pixels wide and 64 colours
-with ImageMagick (``convert FILE -resize 1000x -colors 64 FILE``).
+with ImageMagick (``convert FILE -resize 1000x -colors 64 FILE``), and r16's routed
+picture to 900 by 900 pixels and 128 colours (``convert FILE -resize 900x900 -colors 128
+FILE``).

@@ -6,7 +6,7 @@ samples a cycle), holds one 512-pixel segment of an eight-firing ensemble in a
 ping-pong corner-turn buffer, estimates each pixel's lag-one Doppler phase and
 clutter-to-blood ratio, filters the ensemble with the 8x8 complex projection
 matrix that these estimates select, and sends each pixel's 24-bit power to the
-scan converter. It is one flat block in IHP SG13G2 at 128 MHz with four filter
+scan converter. It is one flat block in IHP SG13G2 at 140 MHz with four filter
 lanes and fourteen 512x64 single-port SRAMs.
 
 It comes in three revisions on one layout. The base revision `balcarce_cf` bins
@@ -19,150 +19,151 @@ database with 55 cells added and none moved. The metal-only revision
 made on the base's routed database from 30 spare cells and two tie cells, with
 every cell of the base in place.
 
-Release 1.2 recovers power: 66 clock gates (51 of them new) stop the clocks of
-registers that hold their data, so the bench workload takes 77.8 mW against
-100.05 mW in release 1.1 and the specification's budget of 90 mW.
+Release 1.3 is the 140 MHz speed grade of the same block (clock period 7.1429 ns,
+for a beamformer at a 35 MHz IQ rate). Release 1.2 recovered power with 66 clock
+gates, so that the bench workload takes 77.8 mW at 128 MHz against the
+specification's budget of 90 mW; at 140 MHz the base takes 80.7 mW.
 
-![routed base, registers behind the clock gates of release 1.1 in green and behind the new ones in yellow, run r13](runs/images/r13_gates.png)
+![routed base of release 1.3 at 7.1429 ns, run r16](runs/images/r16_routed.png)
 
 ## Status
 
-**Release 1.2 is declared** on run r14. One `make signoff SIGNOFF_ARGS=--record`
-from a clean clone of commit 3700152, with an empty build folder, built the three
-revisions and their views and gave SIGNOFF PASS on each, with every own script
-passing, in 3 hours 20 minutes. `signoff run --release` then passed on each in the
-same build. The figures below come from that run; documents and run records
-after 3700152 change no input of the build.
+**Release 1.3 is not declared.** Of its three revisions only the base is signed
+off at 7.1429 ns. **Release 1.2 stays the signed-off part at 128 MHz**: it is
+declared on run r14 and builds from commit e778fda. The figures below come from
+runs r15 and r16, at commit be1aeee for the layouts; later commits change
+documents only, and the change stage's tests named below.
 
-- `balcarce_cf`: **SIGNOFF PASS** (29 checks, DRC with the kit's extra rules and
-  LVS included), power 77.78 mW on the workload against the budget of 90 mW.
-- `balcarce_cf_eco`: **SIGNOFF PASS** (30 checks, `frozen` on ports, clock tree,
-  placement, pins, pin order and outline), 77.82 mW, 55 cells added and none
-  moved, removed or resized (limit 300).
-- `balcarce_cf_metal`: **SIGNOFF PASS** (30 checks, `frozen` 6 of 6 and
-  `cells_added` 0 included), 77.81 mW.
-- `signoff run --release`: SIGNOFF PASS on each (30, 31 and 31 checks, `record`
-  passing against `runs/signoff.csv`, 23 to 25 minutes each); above
-  10,000 cells it leaves the kit's extra DRC rules out, which the complete runs
-  ran and passed.
+- `balcarce_cf`: **SIGNOFF PASS at 7.1429 ns** with `--record` (run r16, 29
+  checks, DRC with the kit's extra rules and LVS included), setup +0.032 ns,
+  hold +0.071 ns, 80.71 mW on the workload against the budget of 90 mW. All of
+  the base's own scripts pass. A clean clone of be1aeee passed `.ci/run` in 22
+  minutes and rebuilt the routed DEF byte for byte.
+- `balcarce_cf_eco`: **not signed off.** Rebuilt on the new base by its stage
+  (80 cells added, 27 removed by the sweep of cells left without loads). Its
+  complete sign-off run fails `frozen` (the 27 removed cells), `equiv` and
+  `gatesim`: the next state of `u_apb.ctrl_vel_round` in the changed layout is
+  wrong, so `CTRL.VEL_ROUND` cannot be set. The edit generator connected a gate
+  to two base signals that are each other's complement, although its own check
+  passed on 4,096 random patterns; the cause was not found. The project's own
+  equivalence check agrees (not equivalent at `apb_prdata[16]`). Slack,
+  electrical, routing and the rest passed in that run.
+- `balcarce_cf_metal`: rebuilt on the new base by its stage; its own scripts pass
+  (the comparison of its layers and wires with the base and its self-test,
+  insertion at both corners, reset, scan, equivalence, timing of both). Its complete sign-off run was not
+  made in this session.
+- Not done: one `make signoff` from a clean checkout of the three revisions, the
+  `--release` runs, and the views of the changed revision. The views of the base
+  and the metal-only revision were built and read back at the new period.
 
-`runs/signoff.csv` holds the three revisions' figures; run r14 recorded the same
-values as run r13, so the file did not change. The pending list (`tb/pending`)
-is empty.
+`runs/signoff.csv` holds the base's figures at 7.1429 ns (run r16); the change's
+and the metal-only change's rows are still those of release 1.2 at 7.8125 ns.
+The pending list (`tb/pending`) names the failing items of the change.
 
-Release 1.1 (run r11, 100.05 mW, no power budget then) stays buildable from its
-commit, 087c3ee, and release 1.0 from 5cc69c8.
+Release 1.1 (run r11) builds from commit 087c3ee, and release 1.0 from 5cc69c8.
 
 ## Targets and results
 
-The figures of the three revisions are from run r14: the sign-off command's
-complete runs with `--record` in one `make signoff` from a clean clone of commit
-3700152, and the flow's own reports and the own scripts of the same build. They
-equal run r13's, made on the same layouts. The power row gives release 1.1's
-figure beside it (run r11).
+The base's figures are from run r16, the sign-off command's complete run with
+`--record` on the layout of commit be1aeee, and the flow's reports of the same
+build. Release 1.2's figures (run r14) stand beside them.
 
-| target | specification | `balcarce_cf` (r14) | `balcarce_cf_eco` (r14) | `balcarce_cf_metal` (r14) |
-|---|---|---|---|---|
-| sign-off command | SIGNOFF PASS, and `--release` | PASS, 29 checks; `--release` PASS, 30 | PASS, 30 checks; `--release` PASS, 31 | PASS, 30 checks; `--release` PASS, 31 |
-| power, typical corner, bench workload | at most 90 mW (release 1.1: 100.05 mW, run r11) | 77.78 mW | 77.82 mW | 77.81 mW |
-| core clock, setup at slow corner | 7.8125 ns, 250 ps uncertainty, 5% OCV | WNS +0.116 ns, TNS 0; `pwr_ready` paths +0.149 ns | +0.116 ns | +0.116 ns |
-| hold at fast corner | 50 ps uncertainty | +0.055 ns (+0.181 ns slow) | +0.056 ns | +0.055 ns |
-| scan shift mode | 25 MHz | setup +1.662 ns, hold +0.055 ns | passed (`slack`) | passed (`slack`) |
-| insertion delay | at most 3.0 ns at every flop and macro pin | flops 2.347 to 2.689 ns, SRAMs 1.377 to 1.539 ns | passed (`eco-db`), no clock buffer added | equal to the base's at both corners (`metal-insertion`) |
-| SRAM clock lead | about 1.0 ns slow, 0.5 ns fast | 0.999 ns slow, 0.428 ns fast | unchanged | 1.000 ns slow, 0.429 ns fast |
-| port registers | within 500 ps of the mean | 0.088 ns | passed (`clocks`) | passed (`clocks`) |
-| latency | at most 52 cycles from the ensemble read | 44 (pixel 2j), 49 (pixel 2j+1), bench | same | same |
-| throughput | 16 lane cycles per pixel | 16.0, bench `workload` | 16.0 | 16.0 |
-| outline | 2,840 to 2,841 by 2,199.5 to 2,200.5 um, 6.24 to 6.25 mm2 | 2,840.64 x 2,199.96 um, 6.249 mm2, 1.291 to 1 | same, frozen | same, frozen |
-| cells | about 124,000 (plan, synthesized), ceiling 210,000 | 111,972 synthesized (111,986 with the 14 SRAMs), 132,458 placed (1,490 spares), 66.5% | base plus 55 | the base's, none added |
-| change | eco: at most 300 cells added or moved; metal: none added | - | 55 added (two of them slew buffers), 0 moved, removed or resized | 0 added, moved, removed or resized; 30 spares and 2 tie cells rewired |
-| routing | Metal1 to TopMetal1, no violation | 0 violations | 0 violations | 200 nets rewired (90 touched, 110 moved beside them, no clock net), 0 violations |
-| static IR drop | at most 3% per rail | 0.077% (TopMetal2 every 300 um) | 0.078% | 0.077% |
-| testbench on RTL and netlists | all runs pass | 11 of 11 and the gate phase bench; gate simulation 22 of 22 | 12 of 12 and the gate phase bench; gate simulation 24 of 24 | 12 of 12 and the gate phase bench; gate simulation 24 of 24 |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
-| mutants (default draw) | 85% all, 70% control | 93.3% all, 95% control | 93.3% all, 95% control | 93.3% all, 95% control |
-| equivalence, LVS, crossings | pass | pass | pass; the equivalence check proves the changed layout equal to the changed RTL | pass; the equivalence check proves the changed layout equal to the changed RTL |
-| DRC | kit deck with its extra rules, no waiver | no marker | no marker | no marker |
-| own scripts | pass | floorplan, spare check (every stage, and its failing self-test), insertion, reset, APB reset (and its failing self-test), scan (16 chains, 11,992 flops), equivalence, four mutant proofs | cell count (and its failing self-test), insertion, reset, scan, equivalence, timing of both | layer and wire comparison (and its failing self-test), insertion at both corners, reset, scan, equivalence, timing of both |
+| target | specification | `balcarce_cf`, release 1.3 (r16) | release 1.2 (r14) |
+|---|---|---|---|
+| sign-off command | SIGNOFF PASS, and `--release` | PASS, 29 checks; `--release` not run | PASS, 29 checks; `--release` PASS |
+| core clock, setup at slow corner | 7.1429 ns (release 1.2: 7.8125 ns), 250 ps uncertainty, 5% OCV | WNS +0.032 ns, TNS 0 | +0.116 ns at 7.8125 ns |
+| hold at fast corner | 50 ps uncertainty | +0.071 ns (+0.244 ns slow) | +0.055 ns |
+| scan shift mode | 25 MHz | setup +3.490 ns, hold +0.071 ns | +1.662 ns, +0.055 ns |
+| crossings and asynchronous inputs | one core period | bounded by 7.1 ns, `constrained` passed | 7.8 ns |
+| power, typical corner, bench workload | at most 90 mW | 80.71 mW | 77.78 mW |
+| insertion delay | at most 3.0 ns at every flop and macro pin | flops 2.248 to 2.773 ns, SRAMs 1.119 to 1.270 ns | 2.347 to 2.689 ns, 1.377 to 1.539 ns |
+| SRAM clock lead | derived from the cap (plan, Speed grade) | 1.211 ns slow, 0.520 ns fast | 0.999 ns, 0.428 ns |
+| SRAM read paths | met | +0.855 to +1.115 ns in the flow's timer | -0.444 to +0.429 ns at 7.1429 ns (run r15) |
+| port registers | within 500 ps of the mean | 0.291 ns | 0.088 ns |
+| latency | at most 52 cycles from the ensemble read | 44 (pixel 2j), 49 (pixel 2j+1), bench | same |
+| throughput | 16 lane cycles per pixel | 16.0, bench `workload` | 16.0 |
+| outline | 2,840 to 2,841 by 2,199.5 to 2,200.5 um | 2,840.64 x 2,199.96 um, 6.249 mm2 | same |
+| pins | release 1.2's places (the chip top is built to them) | all 222 signal pins on the pin list (`make pin-check`) | - |
+| cells | ceiling 210,000 | 112,322 synthesized, 132,961 placed, 66.7% | 111,972, 132,458, 66.5% |
+| routing | Metal1 to TopMetal1, no violation | 0 violations; global routing 523 tracks over the adjusted capacity | 739 |
+| static IR drop | at most 3% per rail | 0.070% | 0.077% |
+| testbench on RTL and netlists | all runs pass | 11 of 11 and the gate phase bench; gate simulation 22 of 22 | same |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 100% |
+| mutants | 85% all, 70% control | 93.3%, 95% (default); 90%, 85% (`--seed 7`) | 93.3%, 95%; 93.3%, 85% |
+| equivalence, LVS, DRC, crossings | pass | pass, no DRC marker | pass |
+| own scripts | pass | floorplan, insertion, spare check, pin compare and its self-test, reset, APB reset and its self-test, output FIFO check and its self-test, scan (16 chains), equivalence, four mutant proofs | pass |
 
 ## What is closed and what is open
 
 Closed:
 
-- release 1.2: one `make signoff` from a clean checkout gives SIGNOFF PASS on
-  the three revisions with `power_mw` at most 90 on each and every own script
-  passing, and `signoff run --release` passes on each (run r14);
-- the power table of release 1.1 by class, clock level, unit and register group,
-  over the whole workload and over the table load and traffic alone, before any
-  change (run r12, `make power-table`, the plan's section Power);
-- the clock gates of the power recovery in the RTL: the output FIFO (one gate per
-  eight entries on a registered superset of the write), the copies' write data,
-  the pairs' selected data, the corner turn's words, the lanes' samples, upper
-  coefficient half and row-sum stages, and the estimator's held stages, with the
-  recirculating multiplexers behind them removed (run r13);
-- the APB block held by a placement region under its pins, made before the first
-  placement so that the scan chains follow it (run r13);
-- the clock trunk's feed buffers for nodes short of outputs (run r13);
-- the engineering change rewritten on the gated estimator, each new flop in its
-  neighbour's gated group, and built on the gated base with 55 cells added
-  (run r13);
-- the metal-only stage rebuilt on the gated base with every clock wire held and
-  antennas cured by metal bridges alone: no component, pin, special net or clock
-  net changed (run r13);
-- the locked testbench passes on the gated RTL and netlists, both mutant draws
-  meet the bars on the base and changed RTL, coverage is 100%, and the gate phase
-  testbench catches a gate on the wrong clock phase (verification notes);
-- the interface specification's APB reset rule now says what the RTL does: an
-  access whose setup phase falls in a reset is served once the reset ends, and
-  only one open when the reset began ends with `apb_pslverr`; a bench of its own
-  (`make apb-reset`, and its failing self-test) runs in CI and among the base's
-  own scripts;
-- the equivalence tool's name stands only in `tools/`;
-- the design review's cases P1 to P4, each with the run or test that covers it.
+- the base at 140 MHz: SIGNOFF PASS with `--record` at 7.1429 ns and 80.71 mW,
+  with every own script passing (run r16);
+- the failing endpoints of release 1.2's layout at 7.1429 ns counted by class,
+  with each macro's clock pin and lead at both corners and the plan's clock
+  computed from the read paths (run r15, the plan's section Speed grade);
+- the RTL changes that this table justifies, with the cycle behaviour at every
+  port unchanged: the output FIFO's write, the registered `credit_ok` and
+  `empty`, the port register's selection and the input register's fields; the
+  lanes and the estimator needed none;
+- the output FIFO check (`make output-full`, and its failing self-test);
+- the SRAM capture registers in front of their read data pins at the smallest
+  drive, the SRAMs led by 1.25 ns, the capture branches later by up to 0.36 ns,
+  and the output port's tap later by 0.24 ns;
+- the output port's registers in a region beside the east pins;
+- the pins placed from the committed pin list, and `make pin-check` (with its
+  failing self-test) in CI and the base's own scripts;
+- two closure rounds on the routed database in the flow;
+- the APB region's corner at the north coefficient macro: its two worst bins of
+  overflow went from 313 tracks to 23;
+- both mutant draws meet the bars on the base RTL (default 93.3% and 95%,
+  `--seed 7` 90% and 85%), and the second draw on the changed RTL (90%, 85%);
+- the design review's cases S1 and S2, each with its runs (r15, r16).
 
 Open, and weaknesses found:
 
-- Global routing ends 739 tracks over the capacity that the flow's layer
-  adjustments leave (73 in release 1.1), every such edge with free tracks; its
-  tightest area is where the APB region meets the north coefficient macro.
-  Detailed routing closes with no violation.
-- The pins moved within their windows (49 to 92 um by group) with the new
-  placement; sides, order and layers are unchanged, and the chip top must take
-  the new `scripts/pin_order.csv`.
-- The pairs' write data (256 flops, 1.35 mW) stays on free-running `clk`, since
-  its exact enable is a decode in the input stage.
-- Sizing recovery (review case P4) was not applied, since the gates meet the
-  budget.
+- The change revision is not signed off: `CTRL.VEL_ROUND` cannot be set in the
+  changed layout (`equiv`, `gatesim` and the own equivalence check fail), and
+  its stage removes 27 base cells, which `frozen` counts. The cause in the edit
+  generator was not found.
+- The metal-only revision has no complete sign-off run at 7.1429 ns.
+- No `make signoff` from a clean checkout and no `--release` runs at 140 MHz;
+  release 1.3 is not declared.
+- The change's and the metal-only change's rows of `runs/signoff.csv` are still
+  release 1.2's.
+- Setup at sign-off is +0.032 ns, on a margin that the flow reaches only after
+  the closure rounds; the router's timer reads the routed worst paths up to
+  0.21 ns better than the sign-off command.
+- Global routing ends 523 tracks over the adjusted capacity (73 in release 1.1),
+  every such edge with free tracks. The APB corner is cured; the tightest area
+  is now over the west end of the north-middle pair's macros, where the input
+  register's outputs and the pairs' capture nets cross the field. Detailed
+  routing closes with no violation.
+- The table load and traffic windows of the power table were not rerun at the
+  new period; the whole run's table by class and unit is in run r16.
+- The trunk east of the spine was not changed: the SRAMs reach 1.12 to 1.27 ns by
+  leading the register branches, since the read paths are limited by their wires.
+- The pairs' write data (256 flops, 1.35 mW in release 1.2) stays on
+  free-running `clk`.
+- Sizing recovery (review case P4) was not applied.
 - The windowed power figures of the SRAMs do not add up to the whole run's
   (run r12); the phase figures carry no target.
-- The metal-only stage's route moves 110 neighbouring signal nets (no clock net).
-- Six mutant survivors are argued unobservable in the verification notes, not
-  proved: the products' load enable held at 1 (default draw), and of the
-  `--seed 7` draw a lane's `coef_valid` reset, its tail bins, its
-  `product_valid` held at 1, a coefficient copy's idle row counter and an
-  unreset synchronizer stage. The equivalence check does not prove them,
-  because each is hidden by an input rule over several cycles.
-- `COUNT.ACCEPTED` wrapping in the metal-only revision is not simulated (it needs
-  65,536 complete segments); the model tests cover it.
-- The SRAM clock lead at the fast corner is 0.428 ns, against about 0.5 ns in the
-  plan.
-- About 8,500 datapath flops have no reset; the specification says so, against
-  the plan's first wording that every flop resets.
-- The Metal5 straps did not lower the drop at the assumed 300 um TopMetal2 pitch;
-  they lower it by about a fifth at 600 um (release 1.0).
-- The views' SPEF corner factors are estimated from the kit's rules. The timing
-  models were read back at a small top, with the weaknesses listed in the
-  integration notes, but not used at a chip level.
-- The sign-off command's `rtl` check leaves part of the compare points of each
-  revision to random simulation (its note); the project's own equivalence check
-  proves each routed netlist equal to its RTL, with `scan_en` held at 0 and the
-  scan outputs left out.
-- The change's edit generator names the rounding's placement and the registers
-  beside the new flops in its own script and in `flow/clock_room.txt`, and the
-  metal-only stage names the spares' clusters and the registers it rewires.
+- The metal-only stage's route moves neighbouring signal nets (110 in release
+  1.2, no clock net).
+- Mutant survivors argued, not proved: the products' load enable held at 1
+  (default draw), and of the `--seed 7` draw a lane's `coef_valid` reset, its
+  tail bins, its `product_valid` held at 1, a coefficient copy's idle row
+  counter, an unreset synchronizer stage and, new in release 1.3, a FIFO block
+  gate's test enable held at 1.
+- No run starts a pair with only one credit left, so a weaker credit check goes
+  unnoticed by every test.
+- `COUNT.ACCEPTED` wrapping in the metal-only revision is not simulated; the
+  model tests cover it.
+- About 8,500 datapath flops have no reset; the specification says so.
+- The views' SPEF corner factors are estimated from the kit's rules.
 - Metal density rules were not checked (the sign-off command's DRC notes
   "density was not checked"), and the layout has no metal fill beyond the fill
-  cells; the chip's fill and density check must cover the block.
+  cells.
 
 ## RTL freeze
 
@@ -172,7 +173,13 @@ frozen core than `MAX_START_UTILIZATION` (64%). Later RTL changes need a reason
 from a report, a review or a failing test. Release 1.2 changes the RTL once more,
 for the power table of run r12 and the specification's budget of 90 mW: the
 clock gates of commits e818adb to 82fe501, with the cycle behaviour at every
-port unchanged. Synthesis now gives 111,986 cells and 3.633 mm2 (123,711 cells
+port unchanged. Release 1.3 changes it for the table of failing endpoints of
+release 1.2's layout at 7.1429 ns (run r15, the plan's section Speed grade):
+commit bd88844 (the output FIFO's write, the registered `credit_ok` and `empty`,
+and the input register's fields, for 339 endpoints behind `pwr_ready` and 4
+behind `iq_valid`) and commit d925dbf (the port register's selection, for the
+trial layout whose `pwr_ready` paths into it failed at sign-off, run r16), again
+with the cycle behaviour at every port unchanged. Synthesis now gives 111,986 cells and 3.633 mm2 (123,711 cells
 before). The engineering change is kept as patches in `eco/`, applied to a
 copy, so that the base's RTL, testbench and model stay as they are.
 
@@ -199,13 +206,14 @@ copy, so that the base's RTL, testbench and model stay as they are.
 The test command is `make ci` (run by `.ci/run`, which installs what it needs).
 It runs the model tests; the sign-off command's `lock`, `design`, `bench`,
 `coverage` and `mutants` checks; the APB reset testbench and its failing
+self-test; the output FIFO check and its failing self-test; the pin compare's
 self-test; the flow through placement, the early
 sign-off run on the placed layout and the floorplan check; the clock tree,
 routing and GDS; the four-state reset simulation, the scan shift simulation
 through every chain and the equivalence check of the routed netlist against
-the RTL; and the sign-off command's `routing`, `slack` and `electrical` checks
-on the routed layout. A clean clone of commit 3700152 passed it in about 16 minutes
-(`.ci/run`, 950 s).
+the RTL; the compare of the routed pins with `scripts/pin_order.csv`; and the
+sign-off command's `routing`, `slack` and `electrical` checks on the routed
+layout. A clean clone of commit be1aeee passed it in 22 minutes (`.ci/run`).
 
 `make signoff` is the complete sign-off, outside CI. From a clean checkout it
 builds the base from synthesis to GDS, the engineering change (`make eco-db`) and
@@ -225,8 +233,9 @@ to 65 minutes a revision), most of it in the kit's extra DRC rules, whose time
 varied from 2 to 4 hours for two revisions in release 1.0; allow 3 to 4.5 hours.
 The own scripts are, for the base, the
 floorplan and utilization check, the insertion report, the spare check of every
-stage and its failing self-test, the four-state reset simulation, the APB reset
-testbench and its failing self-test, the scan shift simulation through every
+stage and its failing self-test, the pin compare and its failing self-test, the
+four-state reset simulation, the APB reset testbench and its failing self-test,
+the output FIFO check and its failing self-test, the scan shift simulation through every
 chain, the equivalence check and the proofs of four surviving mutants; for the engineering change, its cell count and the count's
 self-test, the insertion report, the reset, scan and equivalence checks of the
 changed layout against the changed RTL, and the routed timing of both
