@@ -376,8 +376,8 @@ def main():
         return driver is not None and base.is_buffer(driver[0])
 
     # a base signal goes by its first unbuffered net and lists every net equal to it
-    def signal(value):
-        nets = by_value[value]
+    def signal(value, nets=None):
+        nets = nets or by_value[value]
         key = min(nets, key=lambda net: (buffered(net), net))
         edits["signals"][key] = sorted(nets, key=lambda net: (net != key, net))
         return ("signal", key)
@@ -410,6 +410,39 @@ def main():
 
     ties = {value: [net for net in by_value[value] if tie(base, net)] for value in constant}
 
+    # the registers (by instance) and ports that a net's logic reads, or None past a size at
+    # which it is not worked out
+    supports = {}
+
+    def support(netlist, net):
+        if (id(netlist), net) not in supports:
+            leaves, seen, pending = set(), set(), [net]
+            while pending and len(seen) < 4000:
+                current = pending.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                driver = netlist.driver.get(current)
+                if driver is None:
+                    leaves.add(current)
+                    continue
+                master, pins = netlist.cells[driver[0]]
+                if library[master]["sequential"] or not library[master]["functions"]:
+                    leaves.add(driver[0])
+                    continue
+                pending += [nets[0] for pin, nets in pins.items() if library[master]["pins"].get(pin) == "input"]
+            supports[(id(netlist), net)] = frozenset(leaves) if not pending else None
+        return supports[(id(netlist), net)]
+
+    # Base nets that agree with a changed net on every random pattern, and read the same
+    # registers and ports where both are worked out. Agreement alone is not enough: registers
+    # take random values, so a strobe that decodes a held address agreed with the APB reset on
+    # all 4,096 patterns, and the change took the reset for it.
+    def matches(value, net):
+        reads = support(changed, net)
+        return [candidate for candidate in by_value.get(value, [])
+                if reads is None or support(base, candidate) is None or support(base, candidate) == reads]
+
     def copy(net, near):
         value = changed_sim.value(net)
         if value in new_q:
@@ -419,14 +452,14 @@ def main():
                 die("the base has no tie cell of the polarity needed")
             edits["signals"][f"tie_{value & 1}"] = ties[value]
             return ("signal", f"tie_{value & 1}")
-        if value in by_value and value not in constant:
-            return signal(value)
+        if value in by_value and value not in constant and matches(value, net):
+            return signal(value, matches(value, net))
         if net in copied:
             return copied[net]
-        if value ^ MASK in by_value and value not in constant:
+        if value ^ MASK in by_value and value not in constant and matches(value ^ MASK, net):
             output = new_net("inv")
             edits["cells"].append(("sg13g2_inv_1", output[1].replace("eco_inv", "eco_inv_cell"), near,
-                                   {"A": signal(value ^ MASK), "Y": output}))
+                                   {"A": signal(value ^ MASK, matches(value ^ MASK, net)), "Y": output}))
             copied[net] = output
             return output
         if net not in changed.driver:
@@ -636,7 +669,8 @@ def main():
         target = term_patch(register, net, instance) or copy(changed.net(changed_registers[register], "D"), instance)
         edits["moves"].append((load[0], load[1], target))
 
-    # sweep what no longer drives anything
+    # logic that no longer drives anything stays in place, since the change moves no base cell
+    # and removes none
     def unloaded(netlist, name):
         master, pins = netlist.cells[name]
         cell = library[master]
@@ -647,20 +681,9 @@ def main():
                                      for net in outputs)
 
     idle = {name for name in base.cells if unloaded(base, name)}
-    while True:
-        patched = patched_netlist()
-        dead = [name for name in patched.cells if name not in idle and unloaded(patched, name)]
-        if not dead:
-            break
-        edits["removes"] += dead
-
-    # an equal net whose driver was swept is no source for the stage's choice
-    removed = set(edits["removes"])
-    for key, names in edits["signals"].items():
-        kept = [net for net in names if not (net in base.driver and base.driver[net][0] in removed)]
-        if not kept:
-            die(f"signal {key} keeps no net with a driver after the sweep")
-        edits["signals"][key] = kept
+    patched = patched_netlist()
+    left = [name for name in patched.cells if name not in idle and unloaded(patched, name)]
+    print(f"eco edits: {len(left)} base cells left without loads, kept in place")
 
     differ = compare()
     if differ:
