@@ -415,6 +415,16 @@ that case is not covered by any run.
      - overall
      - control
      - survivors
+   * - default
+     - base of release 1.3
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 19 and 29 proved as ``head_load`` and ``angle_bit5``, 96 argued
+   * - default
+     - changed RTL of release 1.3
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - the same three as on the base
    * - ``--seed 7``
      - base of release 1.3
      - 27 of 30 (90%)

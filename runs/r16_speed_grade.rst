@@ -250,3 +250,60 @@ counted.
 
 Not done in this run: the table load and traffic windows of ``make power-table``
 were not rerun at the new period.
+
+The change and the metal-only change
+------------------------------------
+
+Both were rebuilt on this base by their stages (``make eco-db``, ``make metal-db
+metal-synth``) and checked by their own scripts and by the sign-off command's
+checks with ``--only``, in output folders of their own. Neither had a complete
+run.
+
+The change's first build on this base failed at its own equivalence check: the
+stage had taken a net for a new gate whose driver the edit generator's sweep
+removed. With that net excluded, the sign-off command's ``equiv`` and
+``gatesim`` failed on ``u_apb.ctrl_vel_round`` (``CTRL fields: read 00001f00
+from 004, expected 00011f00``), and ``frozen`` on the 27 base cells that the
+sweep removed. The generator matches each signal that the change needs with the
+base nets that agree with it on 4,096 random patterns, and the stage takes the
+nearest of them. On this base the CTRL write enable agreed so with the APB
+reset, and its complement with the reset's complement, because the held address
+registers take random values and no pattern decoded CTRL; the stage fed the
+VEL_ROUND bit's gate with the write enable and the complement of another copy,
+so the bit could not be set. The generator now also requires the same registers
+and ports in a substitute's logic, and keeps unloaded base logic in place. That
+cleared ``frozen`` (80 cells added, none moved or removed) but not the fault:
+another register's write enable decodes the same address registers, and the
+stage took it. Requiring the same gates instead left a new path into
+``u_corner_turn.vel_round`` 0.377 ns short of the stage's 0.6 ns margin, since
+the one matching net is 1 mm away. The change stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - check
+     - ``balcarce_cf_eco``
+     - ``balcarce_cf_metal``
+   * - own scripts
+     - count and its self-test, insertion, timing pass; equivalence fails
+       (``apb_prdata[16]``)
+     - all pass
+   * - ``frozen``
+     - passed (80 added, none moved or removed)
+     - 6 of 6
+   * - ``equiv``, ``gatesim``
+     - fail (``u_apb.ctrl_vel_round``; 4 of 24 gate runs)
+     - passed, 24 of 24
+   * - slack, electrical, routing, antenna, power
+     - passed; setup and hold as the base's
+     - passed; setup +0.032 ns, hold +0.071 ns, 80.72 mW
+   * - ``rtl``, ``lvs``, ``ir``
+     - not run
+     - passed (drop 0.070%)
+   * - mutants
+     - default 93.3% and 95%, ``--seed 7`` 90% and 85%
+     - default 93.3% and 95%
+   * - ``drc``
+     - not run
+     - not run

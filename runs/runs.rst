@@ -145,7 +145,7 @@ area, macros included. A dash marks a stage that the run did not reach.
      - 3.633
    * - r16
      - be1aeee
-     - release 1.3 base at 7.1429 ns after eight trials, sign-off: SIGNOFF PASS with --record; change rebuilt, its run fails equiv, gatesim and frozen
+     - release 1.3 base at 7.1429 ns after eight trials, sign-off: SIGNOFF PASS with --record; change rebuilt, fails equiv and gatesim; metal-only change rebuilt, every check but DRC and record passed
      - +0.032
      - 0.000
      - +0.071 (fast)

@@ -40,18 +40,27 @@ documents only, and the change stage's tests named below.
   the base's own scripts pass. A clean clone of be1aeee passed `.ci/run` in 22
   minutes and rebuilt the routed DEF byte for byte.
 - `balcarce_cf_eco`: **not signed off.** Rebuilt on the new base by its stage
-  (80 cells added, 27 removed by the sweep of cells left without loads). Its
-  complete sign-off run fails `frozen` (the 27 removed cells), `equiv` and
-  `gatesim`: the next state of `u_apb.ctrl_vel_round` in the changed layout is
-  wrong, so `CTRL.VEL_ROUND` cannot be set. The edit generator connected a gate
-  to two base signals that are each other's complement, although its own check
-  passed on 4,096 random patterns; the cause was not found. The project's own
-  equivalence check agrees (not equivalent at `apb_prdata[16]`). Slack,
-  electrical, routing and the rest passed in that run.
+  (80 cells added, none moved or removed; 11 base cells left without loads stay
+  in place). `frozen`, slack, electrical, routing, antenna, structure and power
+  pass in the sign-off command's checks at 7.1429 ns, and both mutant draws on
+  the changed RTL meet the bars, but the changed layout is wrong: the next state
+  of `u_apb.ctrl_vel_round` differs from the changed RTL's (`equiv`, `gatesim`
+  and the project's own equivalence check fail), so `CTRL.VEL_ROUND` is not set
+  as specified. The edit generator matches each signal that the change needs
+  with base nets that agree with it on 4,096 random patterns. On the new base the
+  CTRL write enable agreed that way with another register's write enable, since
+  the held address registers take random values, and the stage took that net.
+  Requiring the same registers and ports in the logic did not separate the two,
+  and requiring the same gates left a new path 0.377 ns short of the stage's
+  0.6 ns margin. No complete sign-off run of the change was made.
 - `balcarce_cf_metal`: rebuilt on the new base by its stage; its own scripts pass
   (the comparison of its layers and wires with the base and its self-test,
-  insertion at both corners, reset, scan, equivalence, timing of both). Its complete sign-off run was not
-  made in this session.
+  insertion at both corners, reset, scan, equivalence, timing of both). The
+  sign-off command's checks other than `drc` and `record` were run at 7.1429 ns
+  in two partial runs and all passed: `frozen` 6 of 6, `equiv`, `rtl`, `lvs`,
+  `gatesim` 24 of 24, mutants, slack (+0.032 ns, hold +0.071 ns), electrical,
+  routing, power (80.72 mW) and goals among them (run r16). Its complete run,
+  with DRC, was not made.
 - Not done: one `make signoff` from a clean checkout of the three revisions, the
   `--release` runs, and the views of the changed revision. The views of the base
   and the metal-only revision were built and read back at the new period.
@@ -122,11 +131,14 @@ Closed:
 
 Open, and weaknesses found:
 
-- The change revision is not signed off: `CTRL.VEL_ROUND` cannot be set in the
-  changed layout (`equiv`, `gatesim` and the own equivalence check fail), and
-  its stage removes 27 base cells, which `frozen` counts. The cause in the edit
-  generator was not found.
-- The metal-only revision has no complete sign-off run at 7.1429 ns.
+- The change revision is not signed off: `CTRL.VEL_ROUND` is not set as
+  specified in the changed layout (`equiv`, `gatesim` and the own equivalence
+  check fail), because the edit generator's matching by random patterns took
+  another register's write enable for the CTRL write enable. The matching needs
+  a proof of each substitute net, or patterns that exercise the held address
+  registers.
+- The metal-only revision has no complete sign-off run at 7.1429 ns; its DRC was
+  not run on the new base.
 - No `make signoff` from a clean checkout and no `--release` runs at 140 MHz;
   release 1.3 is not declared.
 - The change's and the metal-only change's rows of `runs/signoff.csv` are still
