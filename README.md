@@ -31,8 +31,8 @@ specification's budget of 90 mW; at 140 MHz the base takes 80.7 mW.
 **Release 1.3 is not declared.** Of its three revisions only the base is signed
 off at 7.1429 ns. **Release 1.2 stays the signed-off part at 128 MHz**: it is
 declared on run r14 and builds from commit e778fda. The figures below come from
-runs r15 and r16, at commit be1aeee for the layouts; later commits change
-documents only, and the change stage's tests named below.
+runs r15 and r16, at commit be1aeee for the base's layout; later commits change
+documents and the change's edit generator and stage only.
 
 - `balcarce_cf`: **SIGNOFF PASS at 7.1429 ns** with `--record` (run r16, 29
   checks, DRC with the kit's extra rules and LVS included), setup +0.032 ns,
