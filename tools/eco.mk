@@ -27,7 +27,7 @@ ECO_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config
 	FLOW_VARIANT=eco OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(ECO_SYNTH) NUM_CORES=$(ECO_THREADS)
 ECO_CHECK_VARIABLES = CHECKS=$(ECO_CHECKS) CHECK_THREADS=$(ECO_THREADS) LAYOUT_DEF=$(ECO_RESULTS)/final.def
 
-.PHONY: eco-synth eco-edits eco-db eco-timing eco-count eco-count-selftest eco-checks
+.PHONY: eco-synth eco-edits eco-edits-selftest eco-db eco-timing eco-count eco-count-selftest eco-checks
 
 # synthesis of the changed rtl, with the stages for the equivalence check
 $(ECO_SYNTH): $(addprefix $(PROJECT)/,$(ECO_DESIGN_FILES)) | eco-src
@@ -42,6 +42,11 @@ $(ECO_EDITS): $(ECO_SYNTH) $(ECO_BASE)/6_final.v $(PROJECT)/scripts/eco_edits.py
 		$(addprefix --liberty ,$(ECO_LIBERTY)) --out $@
 
 eco-edits: $(ECO_EDITS)
+
+# the generator offered a strobe that agrees on every random pattern but decodes another
+# address, which it must refuse
+eco-edits-selftest:
+	python3 $(PROJECT)/scripts/eco_edits.py $(addprefix --liberty ,$(ECO_LIBERTY)) --selftest $(ECO_HOME)/edits_selftest
 
 # edits, placement and routing on the base database, then the flow's final report and GDS
 $(ECO_RESULTS)/final.def: $(ECO_EDITS) $(ECO_BASE)/6_final.odb $(ECO_STAGE)
@@ -61,6 +66,8 @@ $(ECO_RESULTS)/final.def: $(ECO_EDITS) $(ECO_BASE)/6_final.odb $(ECO_STAGE)
 eco-db: $(ECO_RESULTS)/final.def
 	$(MAKE) -f $(PROJECT)/tools/tools.mk RUN=$(ECO_FLOW) RESULTS=$(ECO_RESULTS) THREADS=$(ECO_THREADS) flow-clock
 	@grep -h 'PASS\|FAIL' $(ECO_FLOW)/clock_insertion.rpt | tail -n 2
+	$(MAKE) -f $(PROJECT)/tools/tools.mk RUN=$(ECO_FLOW) RESULTS=$(ECO_RESULTS) THREADS=$(ECO_THREADS) flow-clock-fast
+	@grep -h 'PASS\|FAIL' $(ECO_FLOW)/clock_insertion_fast.rpt | tail -n 2
 
 # routed timing of the base and the change at both corners
 eco-timing: $(ECO_RESULTS)/final.def

@@ -86,10 +86,9 @@ metal-compare-selftest: $(METAL_RESULTS)/final.def
 metal-insertion: $(METAL_RESULTS)/final.def
 	$(MAKE) -f $(PROJECT)/tools/tools.mk RUN=$(METAL_FLOW) RESULTS=$(METAL_RESULTS) THREADS=$(METAL_THREADS) flow-clock
 	@grep -h 'PASS\|FAIL' $(METAL_FLOW)/clock_insertion.rpt | tail -n 2
-	cd $(METAL_FLOW) && RESULTS_DIR=$(METAL_RESULTS) INSERTION_CORNER=fast \
-		$(OPENROAD) -no_splash -exit -threads $(METAL_THREADS) $(PROJECT)/scripts/clock_insertion.tcl \
-		> $(METAL_FLOW)/clock_insertion_fast.rpt 2>&1 || { tail -n 5 $(METAL_FLOW)/clock_insertion_fast.rpt; exit 1; }
-	@sed -n '/^clock clk at/,/^sram lead/p' $(METAL_FLOW)/clock_insertion.rpt $(METAL_FLOW)/clock_insertion_fast.rpt
+	$(MAKE) -f $(PROJECT)/tools/tools.mk RUN=$(METAL_FLOW) RESULTS=$(METAL_RESULTS) THREADS=$(METAL_THREADS) flow-clock-fast
+	@grep -h 'PASS\|FAIL' $(METAL_FLOW)/clock_insertion_fast.rpt | tail -n 2
+	@sed -n '/^clock clk at/,/^sram lead/p' $(METAL_FLOW)/clock_insertion.rpt
 
 # routed timing of the base and the change at both corners
 metal-timing: $(METAL_RESULTS)/final.def

@@ -16,7 +16,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk 
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: spare-check flow-synth synth-units flow-floorplan flow-place flow-picture flow-timing flow-check flow-early \
-	flow-cts flow-grt flow-route flow-close flow-route-timing flow-route-picture flow-clock
+	flow-cts flow-grt flow-route flow-close flow-route-timing flow-route-picture flow-clock flow-clock-fast
 
 # synthesis
 $(RUN_DIR)/rtl_files.txt: $(PROJECT)/design.json
@@ -108,12 +108,19 @@ flow-route-picture:
 	cd $(RUN_DIR) && QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(RESULTS)/final.def PICTURE=$(RUN_DIR)/routed.png \
 		$(OPENROAD) -no_splash -gui -exit $(PROJECT)/flow/route_picture.tcl > $(RUN_DIR)/route_picture.log 2>&1
 
-# insertion at the slow corner on the routed layout
+# insertion at the slow corner on the routed layout, on maximum RC
 INSERTION_CAP_NS ?= 3.0
 flow-clock:
 	cd $(RUN_DIR) && RESULTS_DIR=$(RESULTS) INSERTION_CAP_NS=$(INSERTION_CAP_NS) \
 		$(OPENROAD) -no_splash -exit -threads $(THREADS) $(PROJECT)/scripts/clock_insertion.tcl \
 		> $(RUN_DIR)/clock_insertion.rpt 2>&1 || (tail -5 $(RUN_DIR)/clock_insertion.rpt; exit 1)
+
+# insertion at the fast corner, for the SRAM clock lead there
+flow-clock-fast:
+	cd $(RUN_DIR) && RESULTS_DIR=$(RESULTS) INSERTION_CAP_NS=$(INSERTION_CAP_NS) INSERTION_CORNER=fast \
+		$(OPENROAD) -no_splash -exit -threads $(THREADS) $(PROJECT)/scripts/clock_insertion.tcl \
+		> $(RUN_DIR)/clock_insertion_fast.rpt 2>&1 || (tail -5 $(RUN_DIR)/clock_insertion_fast.rpt; exit 1)
+	@sed -n '/^clock clk at/,/^sram lead/p' $(RUN_DIR)/clock_insertion_fast.rpt
 include $(PROJECT)/tools/views.mk
 
 # spare cells kept after every stage, their clock leaves on the routed layout, and the check
