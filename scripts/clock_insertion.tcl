@@ -1,6 +1,6 @@
-# clock insertion on the routed layout, at the slow corner, or at the fast one with
-# INSERTION_CORNER=fast (the flow's parasitics at both, and the SDC's driving cells taken
-# from the fast library)
+# clock insertion on the routed layout, at the slow corner with maximum RC, or at the fast one
+# with minimum RC and INSERTION_CORNER=fast (the SDC's driving cells then taken from the fast
+# library)
 # Any register or SRAM clock pin of clk later than INSERTION_CAP_NS ends the run with exit 1.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set results [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "."}]
@@ -38,12 +38,26 @@ if {$corner ne "slow"} {
 }
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-set spef [input ROUTED_SPEF $results/6_final.spef]
+# parasitics
+# The flow's SPEF is the platform's nominal extraction alone, so the corner's parasitics are
+# extracted here and scaled as in the hand-off views. ROUTED_SPEF names another SPEF, or none
+# for placement estimates.
+set spef [input ROUTED_SPEF corner]
 if {$spef eq "none"} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
+} elseif {$spef eq "corner"} {
+    source [file join [file dirname [info script]] rc_corners.tcl]
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    adjust_rc {*}[dict get $rc_corners $corner]
+    set spef [file join [pwd] insertion_$corner.spef]
+    write_spef $spef
+    read_spef $spef
+    puts "parasitics: extracted from the routed layout and scaled to the $corner corner ([dict get $rc_corners $corner])"
 } else {
     read_spef $spef
+    puts "parasitics: $spef"
 }
 
 # arrivals

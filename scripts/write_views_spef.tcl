@@ -13,10 +13,8 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # corners
-# The platform's rules hold one nominal model. Max and min RC scale it by the spread that the
-# kit's own max and min rules give on this layout against its nominal rules: resistance 10%,
-# capacitance 11.5%. Each adjust_rc scales the extracted values, not the last adjusted ones.
-adjust_rc -res_factor 1.10 -cc_factor 1.115 -gndc_factor 1.115
+source [file join [file dirname [info script]] rc_corners.tcl]
+adjust_rc {*}[dict get $rc_corners slow]
 write_spef $::env(SLOW_SPEF)
-adjust_rc -res_factor 0.90 -cc_factor 0.885 -gndc_factor 0.885
+adjust_rc {*}[dict get $rc_corners fast]
 write_spef $::env(FAST_SPEF)
