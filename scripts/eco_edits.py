@@ -4,6 +4,7 @@ import argparse
 import os
 import random
 import re
+import subprocess
 import sys
 from collections import Counter, defaultdict
 
@@ -316,6 +317,146 @@ class Simulator:
         return values[net]
 
 
+class Term:
+    """An SMT-LIB Boolean term, built by the same cell functions that the simulator runs."""
+
+    def __init__(self, text):
+        self.text = text
+
+    @staticmethod
+    def of(value):
+        if isinstance(value, Term):
+            return value
+        return TRUE if value else FALSE
+
+    def __and__(self, other):
+        other = Term.of(other)
+        if self is FALSE or other is FALSE:
+            return FALSE
+        if self is TRUE:
+            return other
+        if other is TRUE:
+            return self
+        return Term(f"(and {self.text} {other.text})")
+
+    def __or__(self, other):
+        other = Term.of(other)
+        if self is TRUE or other is TRUE:
+            return TRUE
+        if self is FALSE:
+            return other
+        if other is FALSE:
+            return self
+        return Term(f"(or {self.text} {other.text})")
+
+    def __xor__(self, other):
+        return Term(f"(xor {self.text} {Term.of(other).text})")
+
+    def __invert__(self):
+        return FALSE if self is TRUE else TRUE if self is FALSE else Term(f"(not {self.text})")
+
+    __rand__, __ror__, __rxor__ = __and__, __or__, __xor__
+
+
+TRUE, FALSE = Term("true"), Term("false")
+
+
+class Proof:
+    """Nets of the base and the changed netlist in one SMT query. Leaves are the simulator's:
+    ports, registers by instance and macro pins, so that both netlists read the same ones."""
+
+    TIMEOUT_S = 60
+
+    def __init__(self, library):
+        self.library = library
+        self.lines = []
+        self.names = {}
+        self.leaves = {}
+
+    def leaf(self, netlist, net):
+        if net in ("1'b0", "1'b1"):
+            return TRUE if net == "1'b1" else FALSE
+        if netlist.ports.get(net) == "input":
+            return self.variable(("port", net))
+        if net not in netlist.driver:
+            die(f"{netlist.path}: net {net} has no driver")
+        name, pin = netlist.driver[net]
+        cell = self.library[netlist.master(name)]
+        if cell["sequential"]:
+            value = self.variable(("register", register_name(name)))
+            return ~value if pin.endswith("_N") else value
+        if not cell["functions"]:
+            return self.variable(("macro", name, pin))
+        return None
+
+    def variable(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = Term(f"leaf_{len(self.leaves)}")
+            self.lines.append(f"(declare-const {self.leaves[key].text} Bool)")
+        return self.leaves[key]
+
+    def net(self, netlist, net):
+        stack = [net]
+        names = self.names
+        while stack:
+            current = stack[-1]
+            key = (id(netlist), current)
+            if key in names:
+                stack.pop()
+                continue
+            leaf = self.leaf(netlist, current)
+            if leaf is not None:
+                names[key] = leaf
+                stack.pop()
+                continue
+            name, pin = netlist.driver[current]
+            master, pins = netlist.cells[name]
+            inputs = {p: nets[0] for p, nets in pins.items() if self.library[master]["pins"].get(p) == "input"}
+            missing = [n for n in inputs.values() if (id(netlist), n) not in names]
+            if missing:
+                stack.extend(missing)
+                continue
+            function = compile_function(self.library[master]["functions"][pin])
+            value = Term.of(function({p: names[(id(netlist), n)] for p, n in inputs.items()}, TRUE))
+            term = Term(f"net_{len(names)}")
+            self.lines.append(f"(define-fun {term.text} () Bool {value.text})")
+            names[key] = term
+            stack.pop()
+        return names[(id(netlist), net)]
+
+    def equal(self, left, right):
+        """True only when the solver shows that no input tells the two terms apart."""
+        text = "\n".join(self.lines + [f"(assert (not (= {left.text} {right.text})))", "(check-sat)", ""])
+        try:
+            result = subprocess.run(["z3", "-in", "-smt2", f"-T:{self.TIMEOUT_S}"], input=text,
+                                    capture_output=True, text=True, timeout=self.TIMEOUT_S + 30)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            die(f"the SMT solver did not answer: {error}")
+        answer = result.stdout.strip().splitlines()[-1:] or [""]
+        if answer[0] not in ("sat", "unsat", "unknown", "timeout"):
+            die(f"the SMT solver gave no verdict: {result.stdout.strip()[:200]} {result.stderr.strip()[:200]}")
+        return answer[0] == "unsat"
+
+
+class Prover:
+    """Proofs that one net of either netlist stands for another, kept for reuse."""
+
+    def __init__(self, library):
+        self.library = library
+        self.results = {}
+        self.count = Counter()
+
+    def same(self, left_netlist, left, right_netlist, right, inverted=False):
+        key = (id(left_netlist), left, id(right_netlist), right, inverted)
+        if key not in self.results:
+            proof = Proof(self.library)
+            first = proof.net(left_netlist, left)
+            second = proof.net(right_netlist, right)
+            self.results[key] = proof.equal(first, ~second if inverted else second)
+            self.count["proved" if self.results[key] else "refused"] += 1
+        return self.results[key]
+
+
 def endpoints(netlist):
     found = {}
     for name, (master, pins) in netlist.cells.items():
@@ -336,17 +477,79 @@ def endpoints(netlist):
     return found
 
 
+# self-test netlists: strobes that decode a held 16-bit address
+SELFTEST_BITS = 16
+
+
+def decoder(address, output, form):
+    cells = [f"  sg13g2_inv_1 inv_{output}_{bit} (.A(addr_{bit}), .Y(addr_n_{output}_{bit}));"
+             for bit in range(SELFTEST_BITS)]
+    literals = [f"addr_{bit}" if address >> bit & 1 else f"addr_n_{output}_{bit}" for bit in range(SELFTEST_BITS)]
+    first, last = ("sg13g2_and4_1", "X") if form == "and" else ("sg13g2_nand4_1", "Y")
+    for group in range(4):
+        pins = ", ".join(f".{pin}({literals[4 * group + index]})" for index, pin in enumerate("ABCD"))
+        cells.append(f"  {first} {form}_{output}_{group} ({pins}, .{last}({output}_{group}));")
+    pins = ", ".join(f".{pin}({output}_{group})" for group, pin in enumerate("ABCD"))
+    cells.append(f"  {'sg13g2_and4_1' if form == 'and' else 'sg13g2_nor4_1'} {output}_top ({pins}, "
+                 f".{'X' if form == 'and' else 'Y'}({output}));")
+    return cells
+
+
+def selftest_netlist(path, strobes):
+    outputs = [name for name, _, _ in strobes]
+    lines = [f"module selftest (clk, rst_n, {', '.join(outputs)});", "  input clk;", "  input rst_n;"]
+    lines += [f"  output {name};" for name in outputs]
+    for bit in range(SELFTEST_BITS):
+        lines.append(f"  sg13g2_dfrbpq_1 addr_reg_{bit} (.CLK(clk), .D(addr_{bit}), .RESET_B(rst_n), .Q(addr_{bit}));")
+    for name, address, form in strobes:
+        lines += decoder(address, name, form)
+    open(path, "w").write("\n".join(lines + ["endmodule", ""]))
+    return path
+
+
+def selftest(library, folder):
+    # The changed netlist decodes address 0x0004. The base holds the decode of 0x0008, which
+    # reads the same registers and agrees with it on every random pattern, and the decode of
+    # 0x0004 built of other gates. The first must be refused and the second proved.
+    os.makedirs(folder, exist_ok=True)
+    changed = Netlist(selftest_netlist(os.path.join(folder, "changed.v"), [("strobe", 0x0004, "and")]), library)
+    base = Netlist(selftest_netlist(os.path.join(folder, "base.v"),
+                                    [("other", 0x0008, "and"), ("same", 0x0004, "nor")]), library)
+    changed_sim, base_sim = Simulator(changed), Simulator(base)
+    agree = changed_sim.value("strobe") == base_sim.value("other")
+    if not agree:
+        die("eco edits selftest: the offered strobe does not agree on the random patterns, so it proves nothing")
+    prover = Prover(library)
+    wrong = prover.same(changed, "strobe", base, "other")
+    right = prover.same(changed, "strobe", base, "same")
+    print(f"eco edits selftest: the strobes of 0x0008 and 0x0004 agree on {WIDTH} of {WIDTH} random patterns "
+          f"and read the same {SELFTEST_BITS} registers")
+    print(f"eco edits selftest: the solver {'took' if wrong else 'refused'} the strobe of 0x0008, "
+          f"and {'proved' if right else 'refused'} the strobe of 0x0004 built of other gates")
+    if wrong or not right:
+        print("ECO EDITS SELFTEST FAIL")
+        sys.exit(1)
+    print("ECO EDITS SELFTEST PASS: the agreeing strobe of another address was refused")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="netlist of the routed base")
-    parser.add_argument("--changed", required=True, help="netlist synthesized from the changed RTL")
+    parser.add_argument("--base", help="netlist of the routed base")
+    parser.add_argument("--changed", help="netlist synthesized from the changed RTL")
     parser.add_argument("--liberty", required=True, action="append")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--selftest", metavar="FOLDER",
+                        help="offer a strobe that agrees on random patterns but decodes another address")
     arguments = parser.parse_args()
 
     library = {}
     for path in arguments.liberty:
         library.update(liberty_cells(path))
+    if arguments.selftest:
+        selftest(library, arguments.selftest)
+        return
+    if not (arguments.base and arguments.changed and arguments.out):
+        parser.error("--base, --changed and --out are needed")
     base = Netlist(arguments.base, library)
     changed = Netlist(arguments.changed, library)
     base_sim = Simulator(base)
@@ -410,56 +613,39 @@ def main():
 
     ties = {value: [net for net in by_value[value] if tie(base, net)] for value in constant}
 
-    # the registers (by instance) and ports that a net's logic reads, or None past a size at
-    # which it is not worked out
-    supports = {}
+    # A base net stands for a changed net only where the solver proves the two equal. Random
+    # patterns only propose the candidates: registers take random values there, so a strobe that
+    # decodes one held address agrees on every pattern with the strobe of another, or with the
+    # APB reset, and a change built on such agreement reads the wrong register.
+    prover = Prover(library)
 
-    def support(netlist, net):
-        if (id(netlist), net) not in supports:
-            leaves, seen, pending = set(), set(), [net]
-            while pending and len(seen) < 4000:
-                current = pending.pop()
-                if current in seen:
-                    continue
-                seen.add(current)
-                driver = netlist.driver.get(current)
-                if driver is None:
-                    leaves.add(current)
-                    continue
-                master, pins = netlist.cells[driver[0]]
-                if library[master]["sequential"] or not library[master]["functions"]:
-                    leaves.add(driver[0])
-                    continue
-                pending += [nets[0] for pin, nets in pins.items() if library[master]["pins"].get(pin) == "input"]
-            supports[(id(netlist), net)] = frozenset(leaves) if not pending else None
-        return supports[(id(netlist), net)]
-
-    # Base nets that agree with a changed net on every random pattern, and read the same
-    # registers and ports where both are worked out. Agreement alone is not enough: registers
-    # take random values, so a strobe that decodes a held address agreed with the APB reset on
-    # all 4,096 patterns, and the change took the reset for it.
-    def matches(value, net):
-        reads = support(changed, net)
+    def matches(value, net, inverted=False):
         return [candidate for candidate in by_value.get(value, [])
-                if reads is None or support(base, candidate) is None or support(base, candidate) == reads]
+                if prover.same(changed, net, base, candidate, inverted)]
+
+    # base nets proved equal to one base net
+    def group(net):
+        return [candidate for candidate in by_value[base_sim.value(net)]
+                if candidate == net or prover.same(base, net, base, candidate)]
 
     def copy(net, near):
         value = changed_sim.value(net)
-        if value in new_q:
+        if value in new_q and prover.same(changed, net, changed, new_q[value][1]):
             return new_q[value]
         if value in constant and tie(changed, net):
             if not ties[value]:
                 die("the base has no tie cell of the polarity needed")
             edits["signals"][f"tie_{value & 1}"] = ties[value]
             return ("signal", f"tie_{value & 1}")
-        if value in by_value and value not in constant and matches(value, net):
-            return signal(value, matches(value, net))
         if net in copied:
             return copied[net]
-        if value ^ MASK in by_value and value not in constant and matches(value ^ MASK, net):
+        if value in by_value and value not in constant and matches(value, net):
+            copied[net] = signal(value, matches(value, net))
+            return copied[net]
+        if value ^ MASK in by_value and value not in constant and matches(value ^ MASK, net, inverted=True):
             output = new_net("inv")
             edits["cells"].append(("sg13g2_inv_1", output[1].replace("eco_inv", "eco_inv_cell"), near,
-                                   {"A": signal(value ^ MASK, matches(value ^ MASK, net)), "Y": output}))
+                                   {"A": signal(value ^ MASK, matches(value ^ MASK, net, inverted=True)), "Y": output}))
             copied[net] = output
             return output
         if net not in changed.driver:
@@ -615,7 +801,8 @@ def main():
         return found
 
     def term_patch(register, old_net, near):
-        # new = old | (r & q), r a new register and q one base net or the AND of two
+        # new = old | (r & q), r a new register and q one base net or the AND of two, taken
+        # only where the solver proves the term
         old = base_sim.value(old_net)
         data = changed.net(changed_registers[register], "D")
         for new_register in added:
@@ -627,23 +814,32 @@ def main():
             if old & ~high & MASK:
                 continue
             need = high & ~old & MASK
-            fits = [value for value in by_value if value not in constant and value & ~high & MASK == 0
-                    and need & ~value == 0]
-            factors = None
-            if fits:
-                factors = [signal(fits[0])]
-            else:
+            q_net = new_q[leaf_value(("register", new_register))][1]
+
+            def proposals():
+                for value in by_value:
+                    if value not in constant and value & ~high & MASK == 0 and need & ~value == 0:
+                        yield [value]
                 values = sorted({changed_sim.value(n) for n in cone_nets(changed, data)} & set(by_value) - constant)
                 for first in range(len(values)):
                     for second in range(first + 1, len(values)):
                         both = values[first] & values[second]
                         if both & ~high & MASK == 0 and need & ~both == 0:
-                            factors = [signal(values[first]), signal(values[second])]
-                            break
-                    if factors:
-                        break
-            if factors is None:
+                            yield [values[first], values[second]]
+
+            for values in proposals():
+                factors = [min(by_value[value], key=lambda net: (buffered(net), net)) for value in values]
+                proof = Proof(library)
+                term = proof.net(changed, q_net)
+                for factor in factors:
+                    term = term & proof.net(base, factor)
+                proved = proof.equal(proof.net(changed, data), proof.net(base, old_net) | term)
+                prover.count["proved" if proved else "refused"] += 1
+                if proved:
+                    break
+            else:
                 continue
+            factors = [signal(None, group(factor)) for factor in factors]
             term = factors[0]
             if len(factors) == 2:
                 term = new_net("net")
@@ -652,7 +848,7 @@ def main():
             output = new_net("net")
             edits["cells"].append(("sg13g2_a21o_1", output[1].replace("eco_net", "eco_cell"), near,
                                    {"A1": new_q[leaf_value(("register", new_register))], "A2": term,
-                                    "B1": signal(old), "X": output}))
+                                    "B1": signal(None, group(old_net)), "X": output}))
             return output
         return None
 
@@ -688,6 +884,8 @@ def main():
     differ = compare()
     if differ:
         die(f"{len(differ)} endpoints still differ after the edits, first {differ[0]}")
+    print(f"eco edits: {prover.count['proved']} substitutes proved equal by the SMT solver, "
+          f"{prover.count['refused']} candidates refused")
 
     write(arguments.out, edits, arguments, len(reference_points))
 
