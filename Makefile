@@ -47,7 +47,7 @@ check-floorplan: flow-place
 layout-check: route
 	$(SIGNOFF) run $(CONFIG) --only routing,slack,electrical --out build/signoff/layout
 
-ci: model-test bench apb-reset apb-reset-selftest output-full output-full-selftest pin-check-selftest place early check-floorplan route pin-check checks layout-check
+ci: model-test bench apb-reset apb-reset-selftest output-full output-full-selftest pin-check-selftest eco-edits-selftest place early check-floorplan route insertion-fast pin-check checks layout-check
 
 # complete sign-off, outside ci
 # The three revisions are built first: the base to GDS, the engineering change and the
@@ -153,12 +153,7 @@ gate-picture:
 	grep '^gate picture' build/pictures/gates_base.log
 
 # insertion at the fast corner, for the SRAM clock lead there
-insertion-fast:
-	mkdir -p build/insertion_fast
-	cd build/insertion_fast && RESULTS_DIR=$(RESULTS) INSERTION_CORNER=fast \
-		openroad -no_splash -exit -threads 4 $(abspath scripts/clock_insertion.tcl) > report.txt 2>&1 \
-		|| { tail -n 5 report.txt; exit 1; }
-	sed -n '/^clock clk at/,/^sram lead/p' build/insertion_fast/report.txt
+insertion-fast: flow-clock-fast
 
 # static drop with the chip's TopMetal2 straps at twice the assumed pitch
 ir-600:
@@ -167,25 +162,25 @@ ir-600:
 	python3 scripts/feed_points.py --pitch 600 $(RESULTS)/final.def >> build/ir600/balcarce_cf.toml
 	$(SIGNOFF) run build/ir600/balcarce_cf.toml --only ir -j 4 --out build/signoff/ir600
 
-# own scripts: floorplan and utilization, insertion delay and skew, spare cells, pins against
-# the committed pin list and the failing self-test of that compare, reset, APB transfers across
-# resets and the failing self-test of that bench, the output FIFO's fill and its failing
-# self-test, scan shift, equivalence, and the proofs of the surviving mutants
+# own scripts: floorplan and utilization, insertion delay and skew at both corners, spare
+# cells, pins against the committed pin list and the failing self-test of that compare, reset,
+# APB transfers across resets and the failing self-test of that bench, the output FIFO's fill
+# and its failing self-test, scan shift, equivalence, and the proofs of the surviving mutants
 signoff-scripts:
 	status=0; \
 	mkdir -p build/signoff; \
-	for target in check-floorplan flow-clock spare-check pin-check pin-check-selftest reset-x apb-reset apb-reset-selftest output-full output-full-selftest scan-flush equiv mutant-proofs; do \
+	for target in check-floorplan flow-clock flow-clock-fast spare-check pin-check pin-check-selftest reset-x apb-reset apb-reset-selftest output-full output-full-selftest scan-flush equiv mutant-proofs; do \
 		$(MAKE) $$target > build/signoff/$$target.log 2>&1 && echo "$$target: pass" || { echo "$$target: FAIL (build/signoff/$$target.log)"; status=1; }; \
 	done; \
 	exit $$status
 
-# own scripts on the change: cell count and its self-test, insertion on the changed layout,
-# reset of the changed rtl, scan shift and equivalence of the changed layout, and the
-# routed timing of both revisions
+# own scripts on the change: cell count and its self-test, the edit generator's self-test,
+# insertion at both corners on the changed layout, reset of the changed rtl, scan shift and
+# equivalence of the changed layout, and the routed timing of both revisions
 eco-scripts:
 	status=0; \
 	mkdir -p build/signoff; \
-	for target in eco-count eco-count-selftest eco-db eco-checks eco-timing; do \
+	for target in eco-count eco-count-selftest eco-edits-selftest eco-db eco-checks eco-timing; do \
 		$(MAKE) $$target > build/signoff/$$target.log 2>&1 && echo "$$target: pass" || { echo "$$target: FAIL (build/signoff/$$target.log)"; status=1; }; \
 	done; \
 	exit $$status
