@@ -18,7 +18,7 @@ diff -ruN base/rtl/balcarce_cf.sv repo/rtl/balcarce_cf.sv
    logic [LANES-1:0]   pixel_load;
    logic [LANES-1:0]   pixel_first;
    logic [LANES-1:0]   pixel_last;
-@@ -178,6 +180,7 @@
+@@ -179,6 +181,7 @@
      .settings_valid     (settings_valid),
      .settings_enable    (settings_enable),
      .settings_out_shift (settings_out_shift),
@@ -26,7 +26,7 @@ diff -ruN base/rtl/balcarce_cf.sv repo/rtl/balcarce_cf.sv
      .settings_thresh1   (settings_thresh1),
      .settings_thresh2   (settings_thresh2),
      .settings_thresh3   (settings_thresh3),
-@@ -195,6 +198,7 @@
+@@ -196,6 +199,7 @@
      .thresh1            (thresh1),
      .thresh2            (thresh2),
      .thresh3            (thresh3),
@@ -34,7 +34,7 @@ diff -ruN base/rtl/balcarce_cf.sv repo/rtl/balcarce_cf.sv
      .pixel_load         (pixel_load),
      .pixel_first        (pixel_first),
      .pixel_last         (pixel_last),
-@@ -220,6 +224,7 @@
+@@ -221,6 +225,7 @@
      .thresh1      (thresh1),
      .thresh2      (thresh2),
      .thresh3      (thresh3),
@@ -42,7 +42,7 @@ diff -ruN base/rtl/balcarce_cf.sv repo/rtl/balcarce_cf.sv
      .bin_valid    (bin_valid),
      .bin_pixel    (bin_pixel),
      .vel_bin      (vel_bin),
-@@ -309,6 +314,7 @@
+@@ -312,6 +317,7 @@
      .settings_valid     (settings_valid),
      .settings_enable    (settings_enable),
      .settings_out_shift (settings_out_shift),
@@ -53,7 +53,7 @@ diff -ruN base/rtl/balcarce_cf.sv repo/rtl/balcarce_cf.sv
 diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
 --- base/rtl/cf_apb.sv
 +++ repo/rtl/cf_apb.sv
-@@ -16,6 +16,7 @@
+@@ -17,6 +17,7 @@
    output logic         settings_valid,
    output logic         settings_enable,
    output logic [4:0]   settings_out_shift,
@@ -61,7 +61,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
    output logic [15:0]  settings_thresh1,
    output logic [15:0]  settings_thresh2,
    output logic [15:0]  settings_thresh3,
-@@ -96,6 +97,7 @@
+@@ -97,6 +98,7 @@
    // registers
    logic        ctrl_enable;
    logic [4:0]  ctrl_out_shift;
@@ -69,7 +69,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
    logic [15:0] thresh1;
    logic [15:0] thresh2;
    logic [15:0] thresh3;
-@@ -120,7 +122,7 @@
+@@ -121,7 +123,7 @@
      read_value = '0;
      case (word)
        WORD_ID: read_value = {16'h4346, version, 8'(LANES)};
@@ -78,7 +78,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
        WORD_STATUS: read_value = {27'd0, sideband_error, 2'd0, configured_seen, idle_seen};
        WORD_COUNT: read_value = count_value;
        WORD_THRESH1: read_value = {16'd0, thresh1};
-@@ -239,6 +241,7 @@
+@@ -240,6 +242,7 @@
    logic        payload_coef;
    logic        payload_enable;
    logic [4:0]  payload_out_shift;
@@ -86,7 +86,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
    logic [15:0] payload_thresh1;
    logic [15:0] payload_thresh2;
    logic [15:0] payload_thresh3;
-@@ -249,6 +252,7 @@
+@@ -250,6 +253,7 @@
        payload_coef <= 1'b0;
        payload_enable <= 1'b0;
        payload_out_shift <= 5'd16;
@@ -94,7 +94,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
        payload_thresh1 <= 16'h0400;
        payload_thresh2 <= 16'h1000;
        payload_thresh3 <= 16'h4000;
-@@ -257,6 +261,7 @@
+@@ -258,6 +262,7 @@
        payload_coef <= 1'b0;
        payload_enable <= ctrl_enable;
        payload_out_shift <= ctrl_out_shift;
@@ -102,7 +102,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
        payload_thresh1 <= thresh1;
        payload_thresh2 <= thresh2;
        payload_thresh3 <= thresh3;
-@@ -267,6 +272,7 @@
+@@ -268,6 +273,7 @@
        end else begin
          payload_enable <= select_ctrl ? apb_pwdata[0] : ctrl_enable;
          payload_out_shift <= select_ctrl ? apb_pwdata[12:8] : ctrl_out_shift;
@@ -110,7 +110,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
          payload_thresh1 <= select_thresh1 ? apb_pwdata[15:0] : thresh1;
          payload_thresh2 <= select_thresh2 ? apb_pwdata[15:0] : thresh2;
          payload_thresh3 <= select_thresh3 ? apb_pwdata[15:0] : thresh3;
-@@ -279,6 +285,7 @@
+@@ -280,6 +286,7 @@
      if (apb_rst) begin
        ctrl_enable <= 1'b0;
        ctrl_out_shift <= 5'd16;
@@ -118,7 +118,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
        thresh1 <= 16'h0400;
        thresh2 <= 16'h1000;
        thresh3 <= 16'h4000;
-@@ -289,6 +296,7 @@
+@@ -290,6 +297,7 @@
          if (select_ctrl) begin
            ctrl_enable <= apb_pwdata[0];
            ctrl_out_shift <= apb_pwdata[12:8];
@@ -126,7 +126,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
          end
          if (select_thresh1) begin
            thresh1 <= apb_pwdata[15:0];
-@@ -365,6 +373,7 @@
+@@ -366,6 +374,7 @@
    assign settings_valid = take & ~payload_coef;
    assign settings_enable = payload_enable;
    assign settings_out_shift = payload_out_shift;
@@ -137,7 +137,7 @@ diff -ruN base/rtl/cf_apb.sv repo/rtl/cf_apb.sv
 diff -ruN base/rtl/cf_corner_turn.sv repo/rtl/cf_corner_turn.sv
 --- base/rtl/cf_corner_turn.sv
 +++ repo/rtl/cf_corner_turn.sv
-@@ -11,6 +11,7 @@
+@@ -12,6 +12,7 @@
    input  logic               settings_valid,
    input  logic               settings_enable,
    input  logic [4:0]         settings_out_shift,
@@ -145,7 +145,7 @@ diff -ruN base/rtl/cf_corner_turn.sv repo/rtl/cf_corner_turn.sv
    input  logic [15:0]        settings_thresh1,
    input  logic [15:0]        settings_thresh2,
    input  logic [15:0]        settings_thresh3,
-@@ -28,6 +29,7 @@
+@@ -29,6 +30,7 @@
    output logic [15:0]        thresh1,
    output logic [15:0]        thresh2,
    output logic [15:0]        thresh3,
@@ -153,7 +153,7 @@ diff -ruN base/rtl/cf_corner_turn.sv repo/rtl/cf_corner_turn.sv
    output logic [LANES-1:0]   pixel_load,
    output logic [LANES-1:0]   pixel_first,
    output logic [LANES-1:0]   pixel_last,
-@@ -57,6 +59,7 @@
+@@ -58,6 +60,7 @@
    logic                  release_set;
    logic                  staged_enable;
    logic [4:0]            staged_out_shift;
@@ -161,7 +161,7 @@ diff -ruN base/rtl/cf_corner_turn.sv repo/rtl/cf_corner_turn.sv
    logic [15:0]           staged_thresh1;
    logic [15:0]           staged_thresh2;
    logic [15:0]           staged_thresh3;
-@@ -149,12 +152,14 @@
+@@ -150,12 +153,14 @@
      if (rst) begin
        staged_enable <= 1'b0;
        staged_out_shift <= 5'd16;
@@ -176,7 +176,7 @@ diff -ruN base/rtl/cf_corner_turn.sv repo/rtl/cf_corner_turn.sv
        staged_thresh1 <= settings_thresh1;
        staged_thresh2 <= settings_thresh2;
        staged_thresh3 <= settings_thresh3;
-@@ -167,11 +172,13 @@
+@@ -168,11 +173,13 @@
        thresh1 <= 16'h0400;
        thresh2 <= 16'h1000;
        thresh3 <= 16'h4000;
@@ -271,5 +271,5 @@ diff -ruN base/rtl/cf_estimator.sv repo/rtl/cf_estimator.sv
 +  // rounding wraps at plus and minus pi
 +  assign vel_bin = theta[15:12] + 4'(bin_vel_round & theta[11]);
  
-   // pairs arrive at most once every eight cycles
-   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pair_valid && (|pair_delay[6:0])));
+ `ifndef SYNTHESIS
+   // Shift leaves the gated registers in states that no reset gives, and the unit keeps

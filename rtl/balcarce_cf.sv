@@ -308,6 +308,7 @@ module balcarce_cf #(
     .apb_pslverr        (apb_pslverr),
     .clk                (clk),
     .rst                (core_rst),
+    .scan_en            (scan_en),
     .settings_valid     (settings_valid),
     .settings_enable    (settings_enable),
     .settings_out_shift (settings_out_shift),

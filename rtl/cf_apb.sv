@@ -13,6 +13,7 @@ module cf_apb #(
   output logic         apb_pslverr,
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   output logic         settings_valid,
   output logic         settings_enable,
   output logic [4:0]   settings_out_shift,
@@ -446,6 +447,15 @@ module cf_apb #(
     .q   ({configured_seen, idle_seen})
   );
 
-  one_launch : assert property (@(posedge pclk) disable iff (pclk_end_rst !== 1'b0) !(launch_refresh && launch_access));
+`ifndef SYNTHESIS
+  // Shift leaves the gated registers in states that no reset gives, and the unit keeps
+  // them until its reset, so the checks rest from the first shift cycle to that reset.
+  logic shifted = 1'b0;
+  wire  scan_shift = scan_en === 1'b1 || shifted;
+
+  always_ff @(posedge pclk) shifted <= scan_en === 1'b1 || (shifted && pclk_end_rst !== 1'b1);
+
+  one_launch : assert property (@(posedge pclk) disable iff (pclk_end_rst !== 1'b0 || scan_shift) !(launch_refresh && launch_access));
+`endif
 
 endmodule

@@ -179,9 +179,18 @@ module cf_coef_copy (
     row_data <= {read_data[2], read_data[1], read_data[0]};
   end
 
-  // one access per cycle
-  single_access : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue[0] && issue[1]) && !((|issue) && load_valid));
+`ifndef SYNTHESIS
+  // Shift leaves the gated registers in states that no reset gives, and the unit keeps
+  // them until its reset, so the checks rest from the first shift cycle to that reset.
+  logic shifted = 1'b0;
+  wire  scan_shift = scan_en === 1'b1 || shifted;
 
-  no_restart : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(start[0] && busy[0]) && !(start[1] && busy[1]));
+  always_ff @(posedge clk) shifted <= scan_en === 1'b1 || (shifted && rst !== 1'b1);
+
+  // one access per cycle
+  single_access : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) !(issue[0] && issue[1]) && !((|issue) && load_valid));
+
+  no_restart : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) !(start[0] && busy[0]) && !(start[1] && busy[1]));
+`endif
 
 endmodule

@@ -269,8 +269,17 @@ module cf_corner_turn #(
     end
   end
 
-  writer_owns_set : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(store && set_full[write_set]));
+`ifndef SYNTHESIS
+  // Shift leaves the gated registers in states that no reset gives, and the unit keeps
+  // them until its reset, so the checks rest from the first shift cycle to that reset.
+  logic shifted = 1'b0;
+  wire  scan_shift = scan_en === 1'b1 || shifted;
 
-  reader_owns_set : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_request && !set_full[read_set]));
+  always_ff @(posedge clk) shifted <= scan_en === 1'b1 || (shifted && rst !== 1'b1);
+
+  writer_owns_set : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) !(store && set_full[write_set]));
+
+  reader_owns_set : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) !(read_request && !set_full[read_set]));
+`endif
 
 endmodule

@@ -156,8 +156,17 @@ module cf_ensemble_pair (
     end
   end
 
-  one_access_a : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_a && read_a));
+`ifndef SYNTHESIS
+  // Shift leaves the gated registers in states that no reset gives, and the unit keeps
+  // them until its reset, so the checks rest from the first shift cycle to that reset.
+  logic shifted = 1'b0;
+  wire  scan_shift = scan_en === 1'b1 || shifted;
 
-  one_access_b : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_b && read_b));
+  always_ff @(posedge clk) shifted <= scan_en === 1'b1 || (shifted && rst !== 1'b1);
+
+  one_access_a : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) !(write_a && read_a));
+
+  one_access_b : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) !(write_b && read_b));
+`endif
 
 endmodule

@@ -508,10 +508,19 @@ module cf_estimator (
 
   assign vel_bin = theta[15:12];
 
+`ifndef SYNTHESIS
+  // Shift leaves the gated registers in states that no reset gives, and the unit keeps
+  // them until its reset, so the checks rest from the first shift cycle to that reset.
+  logic shifted = 1'b0;
+  wire  scan_shift = scan_en === 1'b1 || shifted;
+
+  always_ff @(posedge clk) shifted <= scan_en === 1'b1 || (shifted && rst !== 1'b1);
+
   // pairs arrive at most once every eight cycles
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pair_valid && (|pair_delay[6:0])));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) !(pair_valid && (|pair_delay[6:0])));
 
   // odd half still held when taken
-  odd_held : assert property (@(posedge clk) disable iff (rst !== 1'b0) pair_delay[0] |-> $stable(pair_samples[511:256]));
+  odd_held : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) pair_delay[0] |-> $stable(pair_samples[511:256]));
+`endif
 
 endmodule

@@ -408,18 +408,27 @@ module cf_lane (
       result_word <= {done_last, done_first, done_bins, |scaled[46:24] ? 24'hff_ffff : scaled[23:0]};
   end
 
-  // buffer limits
-  buffer_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pixel_load && tail_valid && !advance));
+`ifndef SYNTHESIS
+  // Shift leaves the gated registers in states that no reset gives, and the unit keeps
+  // them until its reset, so the checks rest from the first shift cycle to that reset.
+  logic shifted = 1'b0;
+  wire  scan_shift = scan_en === 1'b1 || shifted;
 
-  row_without_pixel : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_valid && !head_valid));
+  always_ff @(posedge clk) shifted <= scan_en === 1'b1 || (shifted && rst !== 1'b1);
+
+  // buffer limits
+  buffer_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) !(pixel_load && tail_valid && !advance));
+
+  row_without_pixel : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) !(row_valid && !head_valid));
 
   // gate conditions
-  rows_apart : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_valid && coef_valid));
+  rows_apart : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) !(row_valid && coef_valid));
 
-  samples_held : assert property (@(posedge clk) disable iff (rst !== 1'b0) pixel_taken |-> $stable(pixel_samples));
+  samples_held : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) pixel_taken |-> $stable(pixel_samples));
 
-  tail_settled : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(advance && pixel_taken));
+  tail_settled : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) !(advance && pixel_taken));
 
-  head_settled : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(row_valid && (head_fill || (pixel_taken && !tail_valid))));
+  head_settled : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) !(row_valid && (head_fill || (pixel_taken && !tail_valid))));
+`endif
 
 endmodule

@@ -145,12 +145,21 @@ module cf_output #(
     end
   end
 
-  one_result : assert property (@(posedge clk) disable iff (rst !== 1'b0) (result_valid & (result_valid - 1'b1)) == '0);
+`ifndef SYNTHESIS
+  // Shift leaves the gated registers in states that no reset gives, and the unit keeps
+  // them until its reset, so the checks rest from the first shift cycle to that reset.
+  logic shifted = 1'b0;
+  wire  scan_shift = scan_en === 1'b1 || shifted;
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(merge_valid && memory_count == 6'(DEPTH)));
+  always_ff @(posedge clk) shifted <= scan_en === 1'b1 || (shifted && rst !== 1'b1);
 
-  credit_kept : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pair_start && credits < 6'd2));
+  one_result : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) (result_valid & (result_valid - 1'b1)) == '0);
 
-  credit_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= 6'd32);
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) !(merge_valid && memory_count == 6'(DEPTH)));
+
+  credit_kept : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) !(pair_start && credits < 6'd2));
+
+  credit_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_shift) credits <= 6'd32);
+`endif
 
 endmodule
