@@ -161,3 +161,34 @@ power-phases:
 	grep -q '^BENCH PASS' $(POWER_PHASES)/sim.log || { echo "power phases: no BENCH PASS in $(POWER_PHASES)/sim.log"; exit 1; }
 	grep '^WINDOW\|^LOADS' $(POWER_PHASES)/sim.log > $(POWER_PHASES)/phases.txt
 	cat $(POWER_PHASES)/phases.txt
+
+# shift entered with a segment in the lanes, then both resets and a segment checked against
+# the reference model's words, on the rtl
+# Each run enters the shift a number of clk cycles after the last beat, with a lane's sample
+# buffer (0, 14, 470), a coefficient copy's row sequencer (24, 40, 500) or the estimator's odd
+# pixel (250) busy. The design's assertions end no run, so a run whose own checks pass can
+# still fail on the simulator's exit.
+SCAN_REENTRY = $(CHECKS)/scan_reentry
+SCAN_REENTRY_DELAYS ?= 0 14 24 40 250 470 500
+PCLK_PERIOD_NS = $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(PROJECT)/design.json"))["clocks"] if c["port"] == "pclk"][0])')
+.PHONY: scan-reentry
+scan-reentry:
+	mkdir -p $(SCAN_REENTRY)
+	printf '%s\n' $(PROJECT)/tb/cf_tb_pkg.sv $(PROJECT)/tb/cf_scan_reentry_tb.sv \
+		$(addprefix $(RTL_ROOT)/,$(DESIGN_FILES)) $(KIT_MODELS) > $(SCAN_REENTRY)/files.f
+	status=0; for delay in $(SCAN_REENTRY_DELAYS); do \
+		log=$(SCAN_REENTRY)/delay_$$delay.log; \
+		echo "scan reentry: delay $$delay"; \
+		$(PROJECT)/tools/sim_check.sh "SCAN REENTRY" $$log 300 \
+			$(POPPY) sim -f $(SCAN_REENTRY)/files.f --top cf_scan_reentry_tb -nospecify --timescale 1ns/1ps --threads 1 \
+			+delay=$$delay +period_ns=$(CLK_PERIOD_NS) +pclk_ns=$(PCLK_PERIOD_NS) +cases=$(PROJECT)/tests/cases \
+			&& continue; \
+		status=1; \
+		fired=$$(grep -c 'assertion failed' $$log); \
+		if [ $$fired -gt 0 ]; then \
+			first=$$(grep -m 1 -A 1 'assertion failed' $$log | sed -n 's/.*Time: *\([0-9]*\) *Scope: *\([^ ]*\).*/\2 \1/p'); \
+			echo "SCAN REENTRY FAIL: $$fired assertions of the design failed at delay $$delay, the first $${first% *} at $$(( $${first##* } / 1000 )) ns"; \
+			grep -q '^SCAN REENTRY PASS' $$log \
+				&& echo "scan reentry: delay $$delay: the segment after both resets matched the reference model all the same"; \
+		fi; \
+	done; exit $$status

@@ -102,5 +102,7 @@ eco-count-selftest: $(ECO_RESULTS)/final.def
 eco-checks: $(ECO_RESULTS)/final.def | eco-src
 	$(MAKE) -f $(PROJECT)/tools/tools.mk $(ECO_CHECK_VARIABLES) RTL_ROOT=$(abspath $(ECO_SRC)) \
 		DESIGN_FILES="$(ECO_SOURCE_FILES)" reset-x
+	$(MAKE) -f $(PROJECT)/tools/tools.mk $(ECO_CHECK_VARIABLES) RTL_ROOT=$(abspath $(ECO_SRC)) \
+		DESIGN_FILES="$(ECO_SOURCE_FILES)" scan-reentry
 	$(MAKE) -f $(PROJECT)/tools/tools.mk $(ECO_CHECK_VARIABLES) scan-flush
 	$(MAKE) -f $(PROJECT)/tools/tools.mk $(ECO_CHECK_VARIABLES) DESIGN_FILES="$(ECO_DESIGN_FILES)" equiv

@@ -106,6 +106,8 @@ metal-timing: $(METAL_RESULTS)/final.def
 metal-checks: $(METAL_RESULTS)/final.def | metal-src
 	$(MAKE) -f $(PROJECT)/tools/tools.mk $(METAL_CHECK_VARIABLES) RTL_ROOT=$(abspath $(METAL_SRC)) \
 		DESIGN_FILES="$(METAL_SOURCE_FILES)" reset-x
+	$(MAKE) -f $(PROJECT)/tools/tools.mk $(METAL_CHECK_VARIABLES) RTL_ROOT=$(abspath $(METAL_SRC)) \
+		DESIGN_FILES="$(METAL_SOURCE_FILES)" scan-reentry
 	$(MAKE) -f $(PROJECT)/tools/tools.mk $(METAL_CHECK_VARIABLES) scan-flush
 	$(MAKE) -f $(PROJECT)/tools/tools.mk $(METAL_CHECK_VARIABLES) DESIGN_FILES="$(METAL_DESIGN_FILES)" equiv
 
