@@ -47,7 +47,7 @@ check-floorplan: flow-place
 layout-check: route
 	$(SIGNOFF) run $(CONFIG) --only routing,slack,electrical --out build/signoff/layout
 
-ci: model-test bench apb-reset apb-reset-selftest output-full output-full-selftest pin-check-selftest eco-edits-selftest place early check-floorplan route insertion-fast pin-check checks layout-check
+ci: model-test bench apb-reset apb-reset-selftest output-full output-full-selftest scan-reentry pin-check-selftest eco-edits-selftest place early check-floorplan route insertion-fast pin-check checks layout-check
 
 # complete sign-off, outside ci
 # The three revisions are built first: the base to GDS, the engineering change and the
@@ -165,18 +165,20 @@ ir-600:
 # own scripts: floorplan and utilization, insertion delay and skew at both corners, spare
 # cells, pins against the committed pin list and the failing self-test of that compare, reset,
 # APB transfers across resets and the failing self-test of that bench, the output FIFO's fill
-# and its failing self-test, scan shift, equivalence, and the proofs of the surviving mutants
+# and its failing self-test, shift entered with data in flight and the resets after it, scan
+# shift, equivalence, and the proofs of the surviving mutants
 signoff-scripts:
 	status=0; \
 	mkdir -p build/signoff; \
-	for target in check-floorplan flow-clock flow-clock-fast spare-check pin-check pin-check-selftest reset-x apb-reset apb-reset-selftest output-full output-full-selftest scan-flush equiv mutant-proofs; do \
+	for target in check-floorplan flow-clock flow-clock-fast spare-check pin-check pin-check-selftest reset-x apb-reset apb-reset-selftest output-full output-full-selftest scan-reentry scan-flush equiv mutant-proofs; do \
 		$(MAKE) $$target > build/signoff/$$target.log 2>&1 && echo "$$target: pass" || { echo "$$target: FAIL (build/signoff/$$target.log)"; status=1; }; \
 	done; \
 	exit $$status
 
 # own scripts on the change: cell count and its self-test, the edit generator's self-test,
-# insertion at both corners on the changed layout, reset of the changed rtl, scan shift and
-# equivalence of the changed layout, and the routed timing of both revisions
+# insertion at both corners on the changed layout, reset and shift re-entry of the changed
+# rtl, scan shift and equivalence of the changed layout, and the routed timing of both
+# revisions
 eco-scripts:
 	status=0; \
 	mkdir -p build/signoff; \
@@ -186,7 +188,7 @@ eco-scripts:
 	exit $$status
 
 # own scripts on the metal-only change: the layers and wires against the base, insertion at
-# both corners, reset of the changed rtl, scan shift and equivalence of the changed layout,
+# both corners, reset and shift re-entry of the changed rtl, scan shift and equivalence of the changed layout,
 # and the routed timing of both revisions
 metal-scripts:
 	status=0; \
