@@ -188,8 +188,8 @@ eco-scripts:
 	exit $$status
 
 # own scripts on the metal-only change: the layers and wires against the base, insertion at
-# both corners, reset and shift re-entry of the changed rtl, scan shift and equivalence of the changed layout,
-# and the routed timing of both revisions
+# both corners, reset and shift re-entry of the changed rtl, scan shift and equivalence of the
+# changed layout, and the routed timing of both revisions
 metal-scripts:
 	status=0; \
 	mkdir -p build/signoff; \
