@@ -168,6 +168,13 @@ The module header lists the ports in the order of this table. The top module is
 The outputs ``iq_ready``, ``pwr_valid``, ``pwr_data`` and the APB outputs do not
 depend combinationally on any input.
 
+Each clock may run at any frequency up to its rated one, at any ratio and phase
+to the other. A bound given in cycles of both clocks holds at any ratio. The
+bounds of 32 pclk cycles on a write that waits for the core and on the refresh
+after a reset hold while the clk period is at most three pclk periods, and they
+grow in pclk cycles with a slower clk. Outside resets ``pclk`` may stop. The core
+keeps filtering, and the APB port answers correctly once ``pclk`` runs again.
+
 Input stream
 ============
 
@@ -247,13 +254,17 @@ is filtered only when all 2,048 beats have been stored.
 Input ready
 -----------
 
-``iq_ready`` is high only while all of the following hold:
+``iq_ready`` is a register, high exactly while all of the following hold:
 
 * the core is out of reset,
 * the core has taken the settings sent after the last reset of either side
   (``STATUS.CONFIGURED``),
 * an ensemble set is free for the writer, or the writer has a segment open,
 * ``CTRL.ENABLE`` = 1 as received by the core, or the writer has a segment open.
+
+The reset, ``CONFIGURED`` and ``ENABLE`` count as the core held them one clk
+cycle earlier. The sets and the open segment count in the same cycle, because
+the register looks one beat ahead.
 
 When ``ENABLE`` is cleared while a segment is open, the writer takes beats until
 that segment is complete or dropped, and then ``iq_ready`` stays low. A start
@@ -355,8 +366,8 @@ The port follows APB3 with 32-bit words. A transfer has a setup phase
 at which ``apb_pready`` is high. ``apb_prdata`` is valid in that cycle of a read
 and is 0 whenever ``apb_pslverr`` is 1.
 
-Outside resets, reads and writes to ``STATUS``, ``COEF_DATA0`` to
-``COEF_DATA5``, read-only registers and unmapped addresses end without wait
+Outside resets, every read, and writes to ``STATUS``, ``COEF_DATA0`` to
+``COEF_DATA5``, read-only registers and unmapped addresses, end without wait
 states. A write to ``CTRL``
 or ``THRESH1`` to ``THRESH3`` sends the whole setting set (``CTRL``, ``T1``,
 ``T2``, ``T3``) to the core, and an accepted write to ``COEF_WRITE`` sends the
@@ -529,9 +540,11 @@ Fields
      -
 
 ``IDLE`` and ``CONFIGURED`` reach ``pclk`` through synchronizers and read 0
-during either reset and until the core's state has crossed after it.
+during either reset and until the core's state has crossed after it. A read
+shows them as the core held them at most 4 pclk cycles before the read ends.
 ``SIDEBAND_ERROR`` is set when a DROPPED value received from the core differs
-from the one received before it. The first value received after either reset
+from the one received before it, in the cycle in which ``COUNT`` takes that
+value, so it lags the core's count as ``COUNT`` does. The first value received after either reset
 sets nothing (the metal-only revision amends this rule for an APB reset). A set and a clear in the same cycle leave the bit set.
 
 .. list-table:: ``COUNT`` (0x00C)
@@ -557,7 +570,8 @@ sets nothing (the metal-only revision amends this rule for an APB reset). A set 
 
 The counters live in the core, which clears them on a core reset, and are sent
 to ``pclk`` continuously. Both halves of a read come from the same transfer, and
-a read lags the core by a few cycles of each clock. The core counts a segment at
+a read shows the core's counters as they stood at most 3 clk and 8 pclk cycles
+before the read ends. The core counts a segment at
 the clk edge after the one that takes its last or its dropping beat, and sends
 the new count one edge later at the earliest. The count then passes two
 synchronizer stages and the register, so a read shows it no earlier than when
@@ -633,8 +647,8 @@ ports:
 
 * a segment whose last beat is taken after a settings write has ended uses the
   new values,
-* a segment whose first word (``first`` = 1) left before the write began uses
-  the old values,
+* a segment whose first word (``first`` = 1) was offered (``pwr_valid`` high)
+  before the write began uses the old values,
 * a segment between the two uses the old or the new set for all its pixels.
 
 ``ENABLE`` is not staged. It acts on ``iq_ready`` as soon as the core has
@@ -728,9 +742,11 @@ What each reset does
        finishes or drops its open segment, then waits for ``ENABLE``.
      - emptied
    * - coefficient table
-     - kept
-     - kept
-     - kept
+     - kept. A ``COEF_WRITE`` that the reset interrupts leaves its row old or new.
+     - kept, unless the reset interrupts a ``COEF_WRITE``, which leaves the table
+       undefined. After a ``presetn`` that may have met a ``COEF_WRITE``,
+       software loads the table again.
+     - as for ``presetn``
    * - settings in the core
      - refreshed from the APB registers
      - refreshed with the reset values
@@ -866,15 +882,15 @@ synchronizer catch the reset.
 
    * - reset
      - need
-     - at 128 and 50 MHz
+     - at 140 and 50 MHz
      - specified minimum
    * - ``rst_n``
      - :math:`4\,T_{clk} + 5\,T_{pclk}`
-     - 131 ns
+     - 129 ns
      - 160 ns
    * - ``presetn``
      - :math:`4\,T_{pclk} + 5\,T_{clk}`
-     - 119 ns
+     - 116 ns
      - 160 ns
 
 The specified minimum, :math:`\max(16\,T_{clk},\, 8\,T_{pclk})`, covers both
@@ -883,16 +899,17 @@ then :math:`4\,T_{clk} + 5\,T_{pclk} \le 8\,T_{pclk}`, and otherwise it is below
 :math:`10.7\,T_{clk}`. Likewise :math:`4\,T_{pclk} + 5\,T_{clk}` is at most
 :math:`8\,T_{pclk}` when :math:`T_{pclk} \ge 1.25\,T_{clk}` and below
 :math:`10\,T_{clk}` otherwise. At the nominal clocks the 8 pclk cycles bind and
-leave 29 ns over the longer need.
+leave 31 ns over the longer need.
 
 Scan
 ====
 
 In operation ``scan_en`` is held low. With ``scan_en`` high every clock gate is
 open, every SRAM is disabled, and the 16 chains shift from ``scan_in[i]`` to
-``scan_out[i]`` at up to 25 MHz on both clocks. The functional outputs carry no
-meaning during shift, and the block must be reset by both resets before it is
-used again.
+``scan_out[i]`` at up to 25 MHz on both clocks. ``scan_en`` may rise at any
+time, also with data in flight, and the block's state is then lost. The
+functional outputs carry no meaning during shift, and the block must be reset by
+both resets before it is used again.
 
 Engineering-change revision
 ===========================
@@ -993,7 +1010,8 @@ segment and carries it with each pixel through the estimator, so every pixel of
 a segment is binned with one rule, also when the next segment's first pair is
 read while the last pixels are still in the estimator. A write that ends before
 a segment's last beat is taken applies to that segment, and a segment whose
-first word left before the write began keeps the old rule.
+first word was offered (``pwr_valid`` high) before the write began keeps the old
+rule.
 
 .. list-table::
    :header-rows: 1

@@ -15,10 +15,10 @@ the projection leaves as a 24-bit value with the two bins beside it.
 
 The block is built in IHP SG13G2 as one flat level, ``balcarce_cf``, at 140 MHz
 (release 1.3; release 1.2 and earlier ran at 128 MHz).
-It contains fourteen ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs and 123,711
+It contains fourteen ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs and 112,322
 standard cells at four lanes, as synthesized (``make flow-synth``). The number of
 lanes is the parameter ``LANES`` (4 planned, 2 accepted). The same synthesis
-with ``LANES`` set to 2 gives 76,635 standard cells and eleven SRAMs, against
+with ``LANES`` set to 2 gives 70,071 standard cells and eleven SRAMs, against
 the statement of work's estimate of about 65,000 cells. The configuration
 port is APB on its own 50 MHz clock. Ports and registers are specified in the
 BALCARCE-CF interface specification, which this plan does not repeat.
@@ -73,55 +73,55 @@ Units
    * - ``cf_iq_input``
      - input register, sideband check, write address, segment counters
      - 1,500
-     - 503
+     - 423
    * - ``cf_ensemble_pair`` (4)
      - channel logic of one firing pair: write data, addresses, read capture,
        set select
      - 4 x 900
-     - 2,597 (648 to 651 each)
+     - 2,611 (651 to 656 each)
    * - ``cf_corner_turn``
      - set ownership, read grid, output credits, staged settings
      - 1,000
-     - 2,257
+     - 1,353
    * - ``cf_estimator``
      - R0, R1 and D accumulation, normalization, CORDIC, bins
      - 17,000
-     - 17,191
+     - 16,511
    * - ``cf_coef_copy`` (``LANES/2``)
      - three macros, row schedule of its two lanes, load writes
      - 2 x 1,500
-     - 2,075 (1,037 and 1,038)
+     - 1,169 (583 and 586)
    * - ``cf_lane`` (``LANES``)
      - two-pixel ensemble buffer, four complex multiply-accumulates, row power
      - 4 x 18,500
-     - 4 x 22,812
+     - 4 x 20,397
    * - ``cf_output``
      - in-order merge, 32-entry FIFO, credits
      - 3,000
-     - 5,151
+     - 5,176
    * - ``cf_apb``
      - registers, coefficient staging, crossings
      - 3,000
-     - 2,648
+     - 2,647
    * - other
      - reset synchronizers, port buffers, glue between the units
      -
-     - 79
+     - 91
    * - across units
-     - logic that the flat synthesis shares or removes across unit boundaries
+     - difference of the flat synthesis from the sum of the units
      -
-     - -38
+     - 753
    * - total
      -
      - 106,100
-     - 123,711
+     - 112,322
 
 The synthesized figures are standard cells without the SRAMs, from the RTL of
-commit 628a54b. Each unit was synthesized as a block of its own at its place in
+commit 7f3eacc. Each unit was synthesized as a block of its own at its place in
 the design, with the flow's synthesis script and constraints
 (``make synth-units``). The total is that of the flat synthesis of the block
-(``make flow-synth``), which is 38 cells below the sum of the units. The
-estimate was low in the lanes (22,812 against 18,500 each), the output stage and
+(``make flow-synth``), which is 753 cells above the sum of the units. The
+estimate was low in the lanes (20,397 against 18,500 each), the output stage and
 the corner turn, close in the estimator and high in the other units. The outline
 is not affected, because it was sized at RTL freeze from the synthesized area
 (see Outline).
@@ -250,7 +250,8 @@ significant bits. With :math:`a = R_{1,re}` and :math:`b = R_{1,im}`:
    - else: :math:`x \leftarrow x - (y \gg i)`, :math:`y \leftarrow y + (x \gg i)`,
      :math:`\theta \leftarrow \theta - A[i]`
 
-   with :math:`\theta` held in 16 bits modulo 65536.
+   with :math:`\theta` held in 16 bits modulo 65536. The shifts are arithmetic and
+   round towards minus infinity, as in step 2.
 5. :math:`\theta` is the angle of :math:`R_1` in units of 1/65536 of a turn,
    counterclockwise from the positive real axis, and
    ``vel_bin`` = :math:`\theta` [15:12].
@@ -743,20 +744,19 @@ macro is 784.48 by 191.34 um (0.150 mm2), and the fourteen cover 2.10 mm2.
      - 0.85 ns
      - 0.34 ns
    * - macro clock ahead of its flops
-     - about 1.0 ns
+     - about 1.25 ns
      - about 0.5 ns
 
-At the slow corner the access takes up to 6.73 ns of the 7.81 ns period, which
+At the slow corner the access takes up to 6.73 ns of the 7.14 ns period, which
 leaves too little for any logic after the macro. Read data is therefore captured
 by flops at the macro pins with nothing between, and the macro clock pins are
-clocked about 1.0 ns before their capture and launch flops. The early clock adds
-that 1.0 ns to the read path, which keeps about 1.2 ns of slack after
-uncertainty, setup and derates.
+clocked about 1.25 ns before their capture and launch flops. The early clock adds
+that lead to the read path (see Speed grade for the read paths' slack).
 
 The same lead helps hold. The launch flops change the data and address pins
-about 1.0 ns plus their clock-to-output delay after the macro's edge, which
-clears the 1.05 ns data hold time with about 0.1 ns at the slow corner and the
-0.41 ns at the fast one with about the same. A lead of 0.5 ns would leave about
+about 1.25 ns plus their clock-to-output delay after the macro's edge, which
+clears the 1.05 ns data hold time with about 0.35 ns at the slow corner, and the
+0.41 ns at the fast one, where the lead is about 0.5 ns, with about 0.1 ns. A lead of 0.5 ns would leave about
 -0.33 ns at the slow corner and -0.1 ns at the fast one on about 1,060 macro
 input pins (review case R8). The address has over 6 ns of setup to spare, so the
 lead costs nothing there.
@@ -904,8 +904,8 @@ flop that a change adds beside their registers.
    * - margin
      - 0.7
 
-Each macro clock pin hangs on its tap net ahead of the leaf levels, at about
-1.3 ns, which gives the 1.0 ns lead of the macros. Registers on port paths stay
+Each macro clock pin hangs on its tap net ahead of the leaf levels, at 1.2 to
+1.4 ns at the slow corner, which gives the lead of about 1.25 ns. Registers on port paths stay
 within 500 ps of the mean arrival. ``pclk`` enters with the APB pins and clocks
 only the APB block, through a small tree of its own.
 
@@ -1687,7 +1687,7 @@ cases and the testbench stand.
   drivers, and pads the ten capture gates later than the other branches, by up
   to 0.36 ns but to no more than 2.80 ns.
 * Repair. Synthesis and the layout repair now aim at 7.1429 ns. Setup is
-  repaired with a margin of 0.3 ns, and long nets are kept under 80% of their
+  repaired with a margin of 0.35 ns, and long nets are kept under 80% of their
   slew and capacitance limits, because the sign-off command read the routed
   layout's worst paths about 0.3 ns worse than the repair after global routing
   (run r16).
