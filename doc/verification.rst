@@ -507,6 +507,34 @@ reset (2 checks, the abandoned write). A copy without the reset mask on
 a reset, whose place the specification leaves open. Both targets run in CI and
 among the base's own scripts.
 
+Shift entered with data in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench ``cf_scan_reentry_tb`` is written from the interface
+specification, section Scan. After both resets it loads all 512 coefficient
+rows, the thresholds and ``CTRL.ENABLE`` = 1, and sends one segment with
+``iq_valid`` high in every cycle. A chosen number of clk cycles after the last
+beat it stops both clocks low, raises ``scan_en`` and shifts 200 cycles at
+25 MHz on both clocks with every input random. It then lowers ``scan_en``,
+restarts the clocks at their rated periods and holds both resets low for
+160 ns, 100 ns later. After the resets it checks ``CTRL`` and ``COUNT``, loads
+the table and settings again, sends a second segment and compares all 512 words
+with the model's. The inputs stay random from the shift to the end of the
+resets. ``make scan-reentry`` runs seven entries, at 0, 14, 24, 40, 250, 470 and
+500 cycles, which find a lane's sample buffer, a coefficient copy's row
+sequencer or the estimator's odd pixel busy. A fired assertion of the design
+fails the run through the simulator's exit status.
+
+The design's assertions hold only for states reached from a reset, and every
+clock gate is open in shift, so each unit keeps a flag in simulation that
+``scan_en`` sets and the unit's own reset clears, and the assertions rest while
+it is set. Without that flag every one of the seven entries failed, on the RTL
+of all three revisions, on ``buffer_overflow`` or ``samples_held`` of a lane,
+``no_restart`` of a coefficient copy or ``odd_held`` of the estimator, in shift
+and again between shift and the resets. With it all seven pass on all three
+revisions, and the second segment matched the model in every run. The target
+runs in CI and among the own scripts of each revision.
+
 Engineering-change revision
 ---------------------------
 
@@ -605,13 +633,27 @@ on the changed RTL, run again with the same testbench, catches 27 of 30 and 20
 of 20 and keeps the base's three survivors, as the earlier ``make eco-bench``
 run did.
 
-On the changed layout (run r06) the sign-off command's gate-level simulation
+The change's edit generator (``scripts/eco_edits.py``) lets a base net stand
+for a signal of the changed netlist only when an SMT solver proves the two
+cones equal over the same registers, ports and macro pins. Random patterns only
+propose candidates, because registers take random values there and a strobe
+that decodes one held address agrees on every pattern with the strobe of
+another. ``make eco-edits-selftest`` offers such a pair, the decodes of 0x0004
+and 0x0008 from sixteen address registers, which agree on all 4,096 patterns
+and read the same registers. The generator must refuse the second and prove the
+first built of other gates. With agreement on the patterns as the rule, the
+self-test fails. On the base of release 1.3 the generator proves 464
+substitutes and refuses 16 candidates, among them the write enable of another
+register that had stood for the ``CTRL`` write enable, so that ``CTRL.VEL_ROUND``
+could not be set.
+
+On the changed layout (run r17) the sign-off command's gate-level simulation
 passes all twelve runs on the synthesized and the final netlist from three
 random starts and from all ones (24 of 24), its ``equiv`` and ``rtl`` checks
-pass, and so do the project's own checks: the four-state reset simulation of the
-changed RTL, the scan shift through all 16 chains (11,905 flops, 9 more than the
-base) and the equivalence check of the changed layout's netlist against the changed
-RTL (``make eco-checks``).
+pass, and so do the project's own checks: the four-state reset simulation and
+the shift re-entry bench of the changed RTL, the scan shift through all 16
+chains (12,003 flops, 9 more than the base) and the equivalence check of the
+changed layout's netlist against the changed RTL (``make eco-checks``).
 
 Metal-only revision
 -------------------

@@ -38,6 +38,7 @@ if {$corner ne "slow"} {
 }
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
 # parasitics
 # The flow's SPEF is the platform's nominal extraction alone, so the corner's parasitics are
 # extracted here and scaled as in the hand-off views. ROUTED_SPEF names another SPEF, or none
