@@ -117,17 +117,19 @@ Clocks
 Every flop and macro clock pin of the block must be reached within 3.0 ns of the
 ``clk`` pin at the slow corner, and the beamformer and scan converter trees are
 built to the same figure. The chip is expected to bring ``clk`` to this pin and
-to the roots of both neighbours' trees at the same time. In run r05 the block's
-flops were clocked 2.229 to 2.447 ns after the pin (mean 2.328 ns) and its SRAMs
-1.220 to 1.391 ns after it, at the slow corner. The registers on the port paths
-lie within 0.089 ns of the mean. The engineering change adds no clock buffer and
-leaves these figures as they are (run r06).
+to the roots of both neighbours' trees at the same time. At the slow corner on
+maximum RC, with the late derate of 5%, the block's flops are clocked 2.389 to
+2.931 ns after the pin (mean 2.535 ns) and its SRAMs 1.206 to 1.438 ns after it
+(run r17, ``make flow-clock``). The sign-off command reads the mean arrival
+without derate as 2.402 ns, and the registers on the port paths within
+0.291 ns of it. The engineering change adds no clock buffer, and its figures and
+those of the metal-only change match these within 2 ps.
 
-A neighbour's registers are therefore clocked about 0.7 ns later than this
-block's. Data from a neighbour arrives about 0.7 ns later than the budgets of the
-statement of work assume, and this block's outputs are captured about 0.7 ns
-later at the neighbour. The port constraints take this as a fixed 0.7 ns at both
-corners. It is added to the setup budget of every stream input and taken as a
+A neighbour's registers are therefore clocked about 0.6 ns later than this
+block's. Data from a neighbour arrives that much later than the budgets of the
+statement of work assume, and this block's outputs are captured that much later
+at the neighbour. The port constraints take this as a fixed 0.7 ns at both
+corners, which covers it. It is added to the setup budget of every stream input and taken as a
 hold requirement on every stream output, as the next table shows. If the chip
 changes the 3.0 ns agreement, the stream constraints move by the difference and
 the block must be timed again.
@@ -495,8 +497,8 @@ Weaknesses of the models and notes found by the read-back:
   the budgets on every ``clk`` input at the slow corner (0.034 to 0.067 ns at the fast
   one), and up to 0.019 ns looser on the APB outputs.
 - The notes give no arrival that the budgets count from at the fast corner. The slow
-  figure under Clocks (mean 2.328 ns in r05, and the same in this build) is the mean of
-  the late arrivals, with derate, on the router's own parasitics. The budgets of the
+  figure of release 1.1 (mean 2.328 ns) was the mean of the late arrivals, with derate,
+  on the router's own parasitics. The budgets of the
   view's SDC count from 2.378 ns, the midpoint on the hand-off SPEF. A chip that counts
   from 2.328 ns moves every ``clk`` budget by 0.050 ns.
 
@@ -508,10 +510,10 @@ neighbours' real clock trees.
 Status
 ======
 
-The views of both revisions are built by ``make signoff`` from their routed
-databases and read back as described above: those of ``balcarce_cf`` from run
-r05 and those of ``balcarce_cf_eco`` from run r06. The views themselves are not
-judged by the sign-off command. The SPEF's corner factors are estimated from the
-kit's rules, as described above. The timing models of both revisions were read back
-into a timer at a small top, as described above, from the layouts built at commit
-5cc69c8, not from those of r05 and r06. They were not used at a chip level here.
+The views of the three revisions are built by ``make signoff`` from their routed
+databases, and their timing models are read back into a timer at a small top
+(``make views-readback``), as described above. Those of release 1.3 come from
+the layouts of run r17, and every read-back passed there. The views themselves
+are not judged by the sign-off command. The SPEF's corner factors are estimated
+from the kit's rules, as described above. The models were not used at a chip
+level here.
