@@ -276,22 +276,23 @@ Results of the runs
      - The rounding change, tried on a copy of the first routed database (run
        r03), added 44 cells and removed one, with no cell moved, against the 300
        allowed. It had to rebuild ``theta[11]``, because synthesis removed the
-       angle's unused low register bits. On the signed-off base (run r06) the
-       scripted stage added 51 cells and moved or removed none, with the nine
-       new flops on the clock leaves that the base left room on.
+       angle's unused low register bits. On the signed-off base of release 1.3
+       (run r17) the scripted stage adds 80 cells and moves or removes none,
+       with the nine new flops on the clock leaves that the base left room on,
+       and every base net that it reuses proved equal to the changed signal.
    * - R7
-     - With the scripted trunk (run r05) the flops arrive between 2.229 and
-       2.447 ns and the SRAM clock pins between 1.220 and 1.391 ns at the slow
-       corner, all under the 3.0 ns cap.
+     - With the scripted trunk the flops arrive between 2.389 and 2.931 ns and
+       the SRAM clock pins between 1.206 and 1.438 ns at the slow corner on
+       maximum RC (run r17), all under the 3.0 ns cap.
    * - R8
-     - Hold is met at both corners (+0.198 ns slow, +0.060 ns fast, run r05)
-       with a lead of 0.973 ns at the slow corner and 0.416 ns at the fast one
-       (``make insertion-fast``, against about 0.5 ns planned); 5 of r02's 815
-       hold buffers sat on SRAM inputs.
+     - Hold is met at both corners (+0.244 ns slow, +0.071 ns fast, run r17)
+       with a lead of 1.251 ns at the slow corner on maximum RC and 0.535 ns at
+       the fast one on minimum RC (``make insertion-fast``, against about
+       0.5 ns planned).
    * - R9
      - At freeze the outline is 62.0% of a 2,800.32 by 2,154.60 um core
        (run r01), and the ensemble field is one macro width plus its halo.
    * - C1
-     - The block's mean register arrival is 2.364 ns at the slow corner, so
-       the 0.7 ns added to the port constraints covers the 0.64 ns difference
-       (run r05; 2.363 ns in r02).
+     - The block's mean register arrival is 2.402 ns at the slow corner in the
+       sign-off command, so the 0.7 ns added to the port constraints covers the
+       0.60 ns difference (run r17).

@@ -152,6 +152,15 @@ area, macros included. A dash marks a stage that the run did not reach.
      - 523 (adjusted capacity, all with free tracks)
      - 0
      - 3.636
+   * - r17
+     - 7f3eacc, 1ef3fb8, 8926372
+     - release 1.3 repairs (assertions in shift, the change's proved substitutes, insertion on the corner's RC); base rebuilt, change rebuilt; SIGNOFF PASS with --record on all three
+     - +0.032, +0.031, +0.032
+     - 0.000
+     - +0.071, +0.072, +0.071 (fast)
+     - 523 (adjusted capacity, all with free tracks)
+     - 0
+     - 3.636
 
 Records
 -------
@@ -191,16 +200,18 @@ Records
 * ``r16_speed_grade.rst``: the eight trials of the base at 7.1429 ns, the
   closure rounds on the routed database, the base's sign-off, and its power
   against release 1.2's.
+* ``r17_repairs.rst``: the assertions in shift and the shift re-entry bench, the
+  change's edit generator with proved substitutes, insertion on the corner's
+  parasitics, and the sign-off of the three revisions.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded for the
-base of release 1.3 in run r16, and for the change and the metal-only change of
-release 1.2 in run r13 (run r14 recorded the same values). It is written by
+three revisions of release 1.3 in run r17. It is written by
 ``signoff run --record``.
 
 The pictures in ``images/`` are written by the flow's picture targets
 (``flow-picture``, ``flow-route-picture``), by ``make eco-picture``, by
 ``make spare-picture`` and by ``make gate-picture``; the
-routed ones of r05, r06, r08, r10 and r13 were then reduced to 1,000 pixels wide and 64 colours
+routed ones of r05, r06, r08, r10, r13 and r17 were then reduced to 1,000 pixels wide and 64 colours
 with ImageMagick (``convert FILE -resize 1000x -colors 64 FILE``), and r16's routed
 picture to 900 by 900 pixels and 128 colours (``convert FILE -resize 900x900 -colors 128
 FILE``).
