@@ -390,7 +390,7 @@ the output FIFO writes every merged word at its write pointer, ``credit_ok``
 and ``empty`` are registered from the next credit count, the port register's
 selection no longer passes through ``load_output``, and the input register's
 fields load in every cycle. The model and the test cases are unchanged, and the
-testbench passes every run at 7.1429 ns (15 of 15 items of ``bench``, 752 lines
+testbench passes every run at 7.1429 ns (15 of 15 items of ``bench``, 766 lines
 and 280 branches covered).
 
 The FIFO's write is safe only while a merged word never arrives with all 32
