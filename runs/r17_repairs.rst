@@ -275,10 +275,19 @@ change's sign-off run, and its routed DEF has the MD5 above.
 The change's cells are drawn on its routed layout in ``images/r17_eco_changed.png``
 (``make eco-picture``). The base's layout is that of r16 (``images/r16_routed.png``).
 
+The base's ``--release`` run followed at commit 0d7ccd8, whose changes since
+7f3eacc are documents only (``signoff run signoff/balcarce_cf.toml --release``,
+own output folder, 24 minutes)::
+
+    PASS  drc          3 of 3 items passed, 1333 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS balcarce_cf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not done
 --------
 
-- No ``--release`` run, so release 1.3 is not declared.
+- No ``--release`` run of the change or the metal-only change, and so release
+  1.3 is not declared.
 - No ``make signoff`` from a clean checkout. Its pieces were run one by one on a
   build folder that began empty: the base flow, the views of the three
   revisions with their read-back, the change and the metal-only change, the

@@ -28,8 +28,9 @@ specification's budget of 90 mW; at 140 MHz the base takes 80.7 mW.
 
 ## Status
 
-**Release 1.3 is not declared**, because its `--release` runs and a `make
-signoff` from a clean checkout are still to be made. **Release 1.2 stays the
+**Release 1.3 is not declared**, because the change's and the metal-only
+change's `--release` runs and a `make signoff` from a clean checkout are still
+to be made. **Release 1.2 stays the
 declared part at 128 MHz**: it is declared on run r14 and builds from commit
 e778fda. At 140 MHz all three revisions are signed off in run r17. The figures
 below come from it, the base at commit 7f3eacc, the change at 1ef3fb8 and the
@@ -37,7 +38,8 @@ metal-only change at 8926372. Later commits change documents only.
 
 - `balcarce_cf`: **SIGNOFF PASS at 7.1429 ns** with `--record` (29 checks, DRC
   with the kit's extra rules and LVS included), setup +0.032 ns, hold
-  +0.071 ns, 80.71 mW on the workload against the budget of 90 mW. All of the
+  +0.071 ns, 80.71 mW on the workload against the budget of 90 mW. Its
+  `--release` run passed too (30 checks, `record` among them). All of the
   base's own scripts pass.
 - `balcarce_cf_eco`: **SIGNOFF PASS at 7.1429 ns** with `--record` (30 checks),
   setup +0.031 ns, hold +0.072 ns, 80.75 mW. 80 cells added, none moved or
@@ -65,7 +67,7 @@ committed files. Release 1.2's figures (run r14) stand beside them.
 
 | target | specification | release 1.3 (r17) | release 1.2 (r14) |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS, and `--release` | PASS on all three (29, 30 and 30 checks); `--release` not run | PASS on all three; `--release` PASS |
+| sign-off command | SIGNOFF PASS, and `--release` | PASS on all three (29, 30 and 30 checks); `--release` PASS on the base, not run on the others | PASS on all three; `--release` PASS |
 | core clock, setup at slow corner | 7.1429 ns (release 1.2: 7.8125 ns), 250 ps uncertainty, 5% OCV | WNS +0.032, +0.031 and +0.032 ns (base, change, metal-only), TNS 0 | +0.116 ns at 7.8125 ns |
 | hold at fast corner | 50 ps uncertainty | +0.071, +0.072 and +0.071 ns (+0.244 ns slow, base) | +0.055 ns |
 | scan shift mode | 25 MHz | setup +3.490 ns, hold +0.071 ns (base) | +1.662 ns, +0.055 ns |
@@ -121,8 +123,8 @@ Closed:
 
 Open, and weaknesses found:
 
-- No `--release` run and no `make signoff` from a clean checkout at 140 MHz, so
-  release 1.3 is not declared. Release 1.2 stays the signed-off part at
+- No `--release` run of the change or the metal-only change, and no `make
+  signoff` from a clean checkout at 140 MHz, so release 1.3 is not declared. Release 1.2 stays the signed-off part at
   128 MHz.
 - The latest flop arrives at 2.931 ns at the slow corner on maximum RC, 69 ps
   under the 3.0 ns cap.
