@@ -540,8 +540,12 @@ Fields
      -
 
 ``IDLE`` and ``CONFIGURED`` reach ``pclk`` through synchronizers and read 0
-during either reset and until the core's state has crossed after it. A read
-shows them as the core held them at most 4 pclk cycles before the read ends.
+during either reset and until the core's state has crossed after it. The core
+registers ``IDLE`` at the clk edge after its conditions change, so a read shows
+``IDLE`` as its conditions held at most 1 clk and 4 pclk cycles before the read
+ends. ``CONFIGURED`` is set in the cycle in which the core takes the settings,
+and a read shows it as the core held it at most 4 pclk cycles before the read
+ends.
 ``SIDEBAND_ERROR`` is set when a DROPPED value received from the core differs
 from the one received before it, in the cycle in which ``COUNT`` takes that
 value, so it lags the core's count as ``COUNT`` does. The first value received after either reset
